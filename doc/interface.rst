@@ -1,0 +1,189 @@
+pme_mesh interface
+==================
+
+This is what a neighbour or the host sees of pme_mesh at its ports and
+registers. The number formats and the arithmetic behind the values are in
+:doc:`specification`.
+
+Ports
+-----
+
+========================  ===  =====  =======  ==========================================
+port                      dir  width  clock    use
+========================  ===  =====  =======  ==========================================
+``clk``                   in   1               core clock, 943 ps
+``rst_n``                 in   1      async    core reset, active low, at least 40 ns
+``atom_in_valid``         in   1      clk      atom beat offered
+``atom_in_ready``         out  1      clk      atom beat taken when both are high
+``atom_in_data``          in   128    clk      atom beat
+``atom_in_last``          in   1      clk      beat 1 of the run's last atom
+``result_valid``          out  1      clk      result beat offered
+``result_ready``          in   1      clk      result beat taken when both are high
+``result_data``           out  128    clk      result beat, four 32-bit terms
+``result_last``           out  1      clk      beat 4 of the run's last result
+``grid_out_valid``        out  1      clk      charge grid beat offered
+``grid_out_ready``        in   1      clk      taken when both are high
+``grid_out_data``         out  128    clk      four grid points, x ascending
+``grid_out_last``         out  1      clk      beat 1,023
+``grid_in_valid``         in   1      clk      potential grid beat offered
+``grid_in_ready``         out  1      clk      taken when both are high
+``grid_in_data``          in   128    clk      four grid points, x ascending
+``grid_in_last``          in   1      clk      beat 1,023
+``apb_clk``               in   1               APB clock, 10 ns
+``apb_rst_n``             in   1      async    APB reset, active low, at least 30 ns
+``apb_paddr``             in   12     apb_clk  byte address
+``apb_psel``              in   1      apb_clk
+``apb_penable``           in   1      apb_clk
+``apb_pwrite``            in   1      apb_clk
+``apb_pwdata``            in   32     apb_clk
+``apb_prdata``            out  32     apb_clk
+``apb_pready``            out  1      apb_clk  high in the access phase, no wait states
+``apb_pslverr``           out  1      apb_clk
+``scan_en``               in   1               scan shift enable
+``scan_in``               in   20              chain inputs
+``scan_out``              out  20              chain outputs
+========================  ===  =====  =======  ==========================================
+
+Every output is driven by a register. Every input but ``result_ready`` and
+``grid_out_ready`` is registered right behind its buffer. Those two drive the
+select of a two-entry output stage directly, so a beat is taken on every
+cycle in which valid and ready are both high.
+
+Streams
+-------
+
+All four streams use valid and ready. A beat is transferred on a rising edge
+of ``clk`` where both are high. Once the block offers a beat it keeps it, with
+valid high and the same data, until it is taken, unless the run is aborted or
+the core is reset. A sender may change or withdraw a beat that has not been
+taken. ``atom_in_ready`` and ``grid_in_ready`` may fall and rise again at any
+cycle, independently of valid.
+
+Atom input
+~~~~~~~~~~
+
+An atom is two beats, accepted only in ``SPREAD``:
+
+=====  ========  ===================================
+beat   bits      field
+=====  ========  ===================================
+0      31:0      position x, Q15.16
+0      63:32     position y
+0      95:64     position z
+0      111:96    charge
+0      127:112   dipole x
+1      15:0      dipole y
+1      31:16     dipole z
+1      47:32     quadrupole xx
+1      63:48     quadrupole yy
+1      79:64     quadrupole zz
+1      95:80     quadrupole xy
+1      111:96    quadrupole xz
+1      127:112   quadrupole yz
+=====  ========  ===================================
+
+The run takes exactly ``ATOM_COUNT`` atoms. ``atom_in_last`` is high on beat 1
+of atom ``ATOM_COUNT - 1`` and low on every other beat.
+
+Result stream
+~~~~~~~~~~~~~
+
+In ``GATHER`` the block sends one result for each stored atom, in atom order,
+five beats each. Term ``t`` (see the component order in the specification) is
+in bits ``32 (t mod 4) + 31`` to ``32 (t mod 4)`` of beat ``t / 4``.
+``result_last`` is high on beat 4 of the last result only.
+
+Grid streams
+~~~~~~~~~~~~
+
+``grid_out`` carries the charge grid in ``UNLOAD``. Beat ``n`` holds row
+``g = n >> 2`` (``y = g mod 16``, ``z = g >> 4``), points ``x = 4 (n mod 4)``
+to ``4 (n mod 4) + 3``, point ``x`` in bits ``32 (x mod 4) + 31`` to
+``32 (x mod 4)``. ``grid_in`` carries the potential grid in ``LOAD`` in the
+same order and layout. In ``WAIT`` the block watches ``grid_in_valid``. Its
+first high starts ``LOAD``, and ``grid_in_ready`` rises a few cycles later.
+
+Framing
+~~~~~~~
+
+A last flag that is high where the count says it should be low, or low where
+it should be high, is a framing error on that input stream. The block then:
+
+#. takes and discards beats of that stream through the next beat with the
+   last flag high (none more if the error was a last flag that came early);
+#. clears the grid and returns to ``IDLE``;
+#. sets ``STATUS.FAILED`` and the stream's framing bit.
+
+A sender that was cut off by a reset of its own is found in the same way: its
+next last flag disagrees with the count, its remaining beats are discarded,
+and the next run starts with the next stream.
+
+APB registers
+-------------
+
+APB transfers take two ``apb_clk`` cycles, with ``apb_pready`` high in the
+access phase. Addresses are byte addresses, word aligned. A read of an address
+not listed below returns zero with ``apb_pslverr`` high, and a write to it
+changes nothing and sets ``apb_pslverr``.
+
+=======  ==============  ======  ===========  ===========================================
+offset   name            access  reset        fields
+=======  ==============  ======  ===========  ===========================================
+0x000    ``CTRL``        W       0            bit 0 ``RUN``, bit 1 ``ABORT``; reads zero
+0x004    ``STATUS``      R       see below    run state, see below
+0x008    ``ATOM_COUNT``  RW      512          bits 9:0, 1 to 512
+0x010    ``BOX_R00``     RW      0            Q7.24
+0x014    ``BOX_R01``     RW      0            Q7.24
+0x018    ``BOX_R02``     RW      0            Q7.24
+0x01C    ``BOX_R11``     RW      0            Q7.24
+0x020    ``BOX_R12``     RW      0            Q7.24
+0x024    ``BOX_R22``     RW      0            Q7.24
+0x030    ``ORIGIN_X``    RW      0            Q15.16, grid units
+0x034    ``ORIGIN_Y``    RW      0            Q15.16
+0x038    ``ORIGIN_Z``    RW      0            Q15.16
+=======  ==============  ======  ===========  ===========================================
+
+A write of ``ATOM_COUNT`` outside 1 to 512 is refused with
+``apb_pslverr`` high, and the register keeps its value.
+
+Writing ``CTRL.RUN`` snapshots every configuration register and raises a run
+command. The core takes the command, with that snapshot, when it is in
+``IDLE``. A run command while one is pending is ignored. Writes of any
+register after the run command, and an APB reset, change only later runs.
+
+Writing ``CTRL.ABORT`` ends the run in progress (see the specification).
+With no run in progress it does nothing.
+
+``STATUS`` is a copy of core state, at most a few ``apb_clk`` cycles old:
+
+=====  ==================  =====================================================
+bits   name                meaning
+=====  ==================  =====================================================
+2:0    ``STATE``           0 CLEAR, 1 IDLE, 2 SPREAD, 3 UNLOAD, 4 WAIT, 5 LOAD,
+                           6 GATHER
+3      ``PENDING``         a run command waits to be taken
+4      ``DONE``            the last run completed
+5      ``FAILED``          the last run ended with a framing error or abort
+6      ``ATOM_FRAMING``    framing error on ``atom_in`` in the last run
+7      ``GRID_FRAMING``    framing error on ``grid_in`` in the last run
+8      ``ABORTED``         the last run was aborted
+=====  ==================  =====================================================
+
+``DONE``, ``FAILED`` and the error bits are cleared when a run starts and set
+when it ends. After a reset of either domain they read zero.
+
+Ordering where requests meet
+----------------------------
+
+* APB writes during a run: the run uses the snapshot of its run command.
+* A run command during a run: it stays pending and starts the next run from
+  ``IDLE``. A second one while it is pending is ignored.
+* A read and a write of one grid word in flight: the read takes the newest
+  pending update (the accumulate loop in the specification). The result is
+  the same as if the points were updated one after the other.
+* Atom store: a record is written in ``SPREAD`` before it is read back, and
+  gather reads only after ``SPREAD`` has ended.
+* Unload credits and ``grid_out_ready``: beats are never lost or repeated
+  when ready falls, in any cycle, for any time.
+* ``result_ready`` low for any time loses no result, because a gather packet
+  is issued only with room for its result.

@@ -1,0 +1,26 @@
+# grid_engine: the partition's limits, from the specification
+kind = "block"
+kit = "asap7"
+cells = 52000                  # twice the planned 26,000
+
+[limits]
+ir_drop_pct = 0.5              # the partition's share of the 2% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
