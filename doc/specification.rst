@@ -130,10 +130,12 @@ order of ``t = 4..9`` and triples ``(ijk)`` over the ten third-order terms of
   of the multiset ``{i, j, k}``, of ``(R_i'a (x) R_j'b) (x) R_k'c``, wrapped to
   32 bits.
 
-With ``R`` triangular, ``R`` has 6 non-zero entries, ``T6`` 21 and ``T10`` 55.
-Only those are multiplied.
+With ``R`` triangular, ``R`` has 6 non-zero entries, ``T6`` 20 and ``T10`` 50,
+because the pairs (0, 2) and (1, 1) never feed each other and five pairs of
+triples are alike. Only those are multiplied. The other entries are exactly
+zero, so multiplying them too would give the same bits.
 
-Spread, per atom (33 products):
+Spread, per atom (32 products):
 
 * ``u_i = wrap32(rnd(sum_a R_ia * r_a, 24) - origin_i)``
 * ``M_0 = 2 * q``
@@ -141,7 +143,7 @@ Spread, per atom (33 products):
 * ``M_t = wrap19(rnd(sum_(ab) T6[(ij),(ab)] * Q_(ab), 23))`` for the
   quadrupole, ``t = 4..9``
 
-Gather, per atom (82 products), from the reduced partials ``D_t``:
+Gather, per atom (76 products), from the reduced partials ``D_t``:
 
 * ``phi = D_0``
 * ``E_a = wrap32(rnd(sum_i R_ia * D_i, 24))``
@@ -153,8 +155,8 @@ the force unit applies the sign.
 
 The products run on three multiply-accumulate lanes of 32 x 32 bits, shared by
 both phases and driven by a fixed program of (lane, output, coefficient,
-operand) steps. Three lanes give 108 products in 36 cycles, against 82 in
-gather and 33 in spread.
+operand) steps. Three lanes give 108 products in 36 cycles, against 76 in
+gather and 32 in spread.
 
 Atom store
 ----------
@@ -348,7 +350,7 @@ Throughput
 ----------
 
 Each phase takes one atom every 36 cycles, set by the engines' slot. The
-transform lanes need at most 28 of them and the spline unit, atom store,
+transform lanes need at most 26 of them and the spline unit, atom store,
 packet bus and reduction fewer. ``UNLOAD`` and ``LOAD`` move one beat a cycle
 while the neighbour keeps its ready or valid high, 1,024 cycles a grid.
 

@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. A second round of cases came later from
+a reading of the plan and the requirements. Each row gives the failing case,
+its severity, what the design does about it, and the test or run that covers
+it. Runs named ``test=...`` are testbench runs (``tb/``), and the others are
+flow or model runs recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Gather formed 20 weight products per point and multiplied each by the
+       potential, about 45,000 cells of multipliers per partition against a
+       plan of 26,000.
+     - high
+     - The weight-product tree is factored by dimension. Spread forms the yz
+       weights and ten row products once a row and a ten-term tree per point.
+       Gather sums phi times the x weight along the row and multiplies the
+       four row sums by the row's yz weights at the row's end. The rounding
+       points are stated in the specification and the model follows them.
+     - ``model/check_factored.py`` (factored against the direct per-point
+       sum, wrapping windows included). First synthesis of grid_engine,
+       cells by module (``runs/``).
+   * - DR-2
+     - Transform lanes sized for spread miss gather's back-transform: a full
+       3 x 3 box needs 145 products per atom, 73 cycles on two lanes.
+     - high
+     - Box in the usual MD triangular form, so gather needs 6 + 20 + 50 = 76
+       products (the plan counted 82), on three lanes in 36 cycles.
+     - ``test=workload``: gather cycles per atom at the result port with a
+       triclinic box (``FIGURE gather_cycles_per_atom``).
+   * - DR-3
+     - The configuration was read again at every step, so an APB write or an
+       APB reset during a run changed the atom count or box in mid-run.
+     - high
+     - One copy of the whole configuration per run, taken from a snapshot at
+       the run command and held until the run's final clear. Atom count
+       resets to 512.
+     - ``test=apb_during_run``: APB writes to every configuration word and
+       APB resets across each step boundary during a run.
+   * - DR-4
+     - Unload zeroed the grid behind its reads, and a ready that reached the
+       read pipeline three registers late lost beats on a stall.
+     - medium
+     - No zero behind the reads. Unload is paced by credits from an east-end
+       buffer that covers the round trip to the farthest engine.
+     - ``test=backpressure``: grid_out_ready dropped at random, every beat
+       once and in order.
+   * - DR-5
+     - Registered ready inputs made the force unit take a beat twice or the
+       block send every other cycle.
+     - high
+     - Outputs come from registers. ``result_ready`` and ``grid_out_ready``
+       drive the select of a two-entry output stage directly.
+     - ``test=backpressure`` (random and long-low ready), ``test=workload``
+       (unload in 1,024 cycles and a result in 5 with ready high).
+   * - DR-6
+     - With synchronous resets and the clock gates closed, engine flops never
+       saw reset. Levels left reset on different edges, so the clear pass
+       could be missed.
+     - high
+     - Reset forces every clock gate open. One synchroniser a domain and four
+       register stages to every level. Sequencer commands are levels. Minimum
+       reset lengths are derived in the specification.
+     - ``test=reset_min`` and ``test=reset_core``. The four-state Icarus run
+       of the reset sequence (``make xcheck``).
+   * - DR-7
+     - Without a framing flag, a core reset after beat 0 of an atom split every
+       later atom across two records.
+     - medium
+     - Last flags on all four streams. A disagreeing flag fails the run,
+       drains the stream to its next last beat and clears the grid.
+     - ``test=framing`` and ``test=reset_core``.
+   * - DR-8
+     - The partition was sized at 0.12 um2 a cell, which leaves 68 to 75%
+       utilisation after routing instead of 52%.
+     - medium
+     - Partition sized from the register count and x1 gate areas, and
+       resized from the first scan-inserted synthesis.
+     - grid_engine synthesis area by cell type, and the floorplan check on
+       the placed partition (``scripts/check_floorplan.py``).
+   * - DR-9
+     - A 43 um spine with both SRAMs in it left no room for their read
+       registers and more crossing nets than tracks.
+     - high
+     - The SRAMs moved out of the spine (see R2-4). Unload beats of the west
+       engines merge before the centre and partials are added in pairs beside
+       the engines.
+     - Global route of the top floorplan (``runs/``).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - In gather, ``result_ready`` low for 200 cycles while the engines go on
+       at one atom in 36 cycles overwrote waiting partial sums.
+     - high
+     - A gather packet is issued only when the result buffer has a slot for
+       that atom, counting every atom between packet issue and the result
+       port. Four slots keep the full rate.
+     - ``test=result_stall``: result_ready low for over 500 cycles in
+       gather, every result once and in order.
+   * - R2-2
+     - After a reset of the block alone, a sender that was not reset went on
+       with atom 100 of the old run, which the new run took as its atom 0.
+     - high
+     - ``atom_in_last`` marks beat 1 of the run's last atom. The old stream's
+       last flag then disagrees with the new run's count, so that run fails,
+       the stream is drained to its last beat and the next run starts clean.
+     - ``test=reset_core`` with the atom sender not reset.
+   * - R2-3
+     - A reset of the FFT unit alone during load made the block wait for a
+       second potential grid that never came.
+     - high
+     - A framing error on ``grid_in`` fails the run: the stream is drained to
+       its next last beat and the block goes through CLEAR to IDLE with the
+       failure in STATUS. ``CTRL.ABORT`` ends a run from any step.
+     - ``test=framing`` (FFT resend from beat 0 during load) and
+       ``test=abort``.
+   * - R2-4
+     - The atom-store SRAMs were to be turned by 90 degrees, which a FinFET
+       bit cell does not allow.
+     - high
+     - Both atom-store macros are placed in R0, MX, MY or R180 only, in a
+       column west of the engines with their read registers in a channel
+       facing their pins. The spine keeps its height (:doc:`floorplan`).
+     - ``scripts/check_floorplan.py`` (macro orientation) on the placed top.
