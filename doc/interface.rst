@@ -109,10 +109,16 @@ Framing
 A last flag that is high where the count says it should be low, or low where
 it should be high, is a framing error on that input stream. The block then:
 
+#. sets ``STATUS.FAILED`` and the stream's framing bit at once, and shows
+   ``STATE`` 7 (``DRAIN``);
 #. takes and discards beats of that stream through the next beat with the
    last flag high (none more if the error was a last flag that came early);
-#. clears the grid and returns to ``IDLE``;
-#. sets ``STATUS.FAILED`` and the stream's framing bit.
+#. clears the grid and returns to ``IDLE``.
+
+``grid_in`` beats offered before the run's last ``grid_out`` beat has been
+taken, or outside ``UNLOAD``, ``WAIT`` and ``LOAD``, are stale. They are taken
+and discarded through their last flag, and ``STATUS.STALE_GRID`` is set. The
+run in progress is not affected.
 
 A sender that was cut off by a reset of its own is found in the same way: its
 next last flag disagrees with the count, its remaining beats are discarded,
@@ -146,13 +152,16 @@ offset   name            access  reset        fields
 A write of ``ATOM_COUNT`` outside 1 to 512 is refused with
 ``apb_pslverr`` high, and the register keeps its value.
 
-Writing ``CTRL.RUN`` snapshots every configuration register and raises a run
-command. The core takes the command, with that snapshot, when it is in
-``IDLE``. A run command while one is pending is ignored. Writes of any
-register after the run command, and an APB reset, change only later runs.
+Writing ``CTRL.RUN`` with no command pending snapshots every configuration
+register, raises a run command and clears ``DONE``, ``FAILED`` and the error
+bits of ``STATUS``. The core takes the command, with that snapshot, when it
+is in ``IDLE``. A run command while one is pending is ignored, snapshot
+included. Writes of any register after the run command, and an APB reset,
+change only later runs.
 
-Writing ``CTRL.ABORT`` ends the run in progress (see the specification).
-With no run in progress it does nothing.
+Writing ``CTRL.ABORT`` ends the run in progress or a drain, and withdraws a
+pending run command (see the specification). A write with both bits set is an
+abort alone. In ``IDLE`` and in the run's final ``CLEAR`` it does nothing.
 
 ``STATUS`` is a copy of core state, at most a few ``apb_clk`` cycles old:
 
@@ -160,24 +169,29 @@ With no run in progress it does nothing.
 bits   name                meaning
 =====  ==================  =====================================================
 2:0    ``STATE``           0 CLEAR, 1 IDLE, 2 SPREAD, 3 UNLOAD, 4 WAIT, 5 LOAD,
-                           6 GATHER
+                           6 GATHER, 7 DRAIN
 3      ``PENDING``         a run command waits to be taken
 4      ``DONE``            the last run completed
 5      ``FAILED``          the last run ended with a framing error or abort
 6      ``ATOM_FRAMING``    framing error on ``atom_in`` in the last run
 7      ``GRID_FRAMING``    framing error on ``grid_in`` in the last run
 8      ``ABORTED``         the last run was aborted
+9      ``STALE_GRID``      stale ``grid_in`` beats were discarded since the
+                           last run command
 =====  ==================  =====================================================
 
-``DONE``, ``FAILED`` and the error bits are cleared when a run starts and set
-when it ends. After a reset of either domain they read zero.
+``DONE``, ``FAILED``, ``ATOM_FRAMING``, ``GRID_FRAMING``, ``ABORTED`` and
+``STALE_GRID`` are cleared by a run command and when the run starts. ``DONE``
+is set when a run ends normally, the others when their event happens. After a
+reset of either domain they read zero.
 
 Ordering where requests meet
 ----------------------------
 
 * APB writes during a run: the run uses the snapshot of its run command.
-* A run command during a run: it stays pending and starts the next run from
-  ``IDLE``. A second one while it is pending is ignored.
+* A run command during a run or a drain: it stays pending and starts the
+  next run from ``IDLE``. A second one while it is pending is ignored.
+* An abort and a run command together: the abort alone.
 * A read and a write of one grid word in flight: the read takes the newest
   pending update (the accumulate loop in the specification). The result is
   the same as if the points were updated one after the other.

@@ -455,24 +455,54 @@ Run control and framing
 -----------------------
 
 The run command (``CTRL.RUN``) snapshots the configuration registers in the
-APB domain and raises a request by a toggle. The core takes the snapshot into
-its own copy when it sees the request in ``IDLE``, acknowledges by a toggle,
-and starts ``SPREAD``. APB writes after the run command change only the next
-run.
+APB domain and raises a request by a toggle. The snapshot is taken only when
+no command is pending, so it never changes while the core may be copying it.
+The core takes the snapshot into its own copy when it sees the request in
+``IDLE``, acknowledges by a toggle, and starts ``SPREAD``. APB writes after the
+run command change only the next run.
+
+A reset of either domain never starts or aborts a run. While a side is in
+reset its toggles follow the other side's, so that when it leaves reset the
+two agree and no command is seen. A pending command is discarded by either
+reset.
 
 Each stream carries a last flag, which marks the final beat of the run on that
 stream: beat 1 of the last atom on ``atom_in``, beat 4 of the last result on
 ``result``, and beat 1,023 on both grid streams. A beat whose last flag
-disagrees with the block's count is a framing error. The block then discards
-that input through its next beat with the last flag, clears the grid, returns
-to ``IDLE`` and reports the failed run and the stream in ``STATUS``. The next
-run starts afresh. A sender that was not reset with the block is therefore
-found out at its next last flag, and no atom of an old run is taken into a new
-one.
+disagrees with the block's count is a framing error. The block then reports
+the failed run and the stream in ``STATUS`` at once, shows ``STATE`` 7
+(``DRAIN``), discards that input through its next beat with the last flag,
+clears the grid and returns to ``IDLE``. The next run starts afresh. A sender
+that was not reset with the block is therefore found out at its next last
+flag.
 
-``CTRL.ABORT`` ends a run from any step at once: input ready falls, any output
-beat on offer is withdrawn, the grid is cleared and the sequencer returns to
-``IDLE``, reporting the aborted run.
+The potential grid of a run can only follow the run's charge grid. Beats
+offered on ``grid_in`` before the last ``grid_out`` beat of the run has been
+taken, or while no run is in ``UNLOAD``, ``WAIT`` or ``LOAD``, are stale: the
+block takes and discards them through their last flag and sets
+``STATUS.STALE_GRID``. This keeps a potential grid that an aborted or failed
+run left behind from being used by the next run.
+
+``CTRL.ABORT`` ends a run from any step but the final ``CLEAR``: input ready
+falls, any output beat on offer is withdrawn, packet issue stops, the engines
+drop their work (in-flight grid writes included) as ``ctl_phase`` changes, the
+grid is cleared and the sequencer returns to ``IDLE``, reporting the aborted
+run. ``ABORT`` also ends a drain and withdraws a pending run command. A write
+with both ``RUN`` and ``ABORT`` set is taken as ``ABORT`` alone. In the final
+``CLEAR`` and in ``IDLE`` an abort does nothing.
+
+An abort or a core reset leaves the neighbours' frames open. An input stream
+left open is caught by the framing check of the next run, as above. An output
+frame left open (``grid_out`` or ``result`` cut short) is completed in the
+neighbour by the next run's beats, so the neighbour's own framing check sees
+the error, and the host must abort that next run too. Adding a way to close an
+output frame would need a port that the plan does not have.
+
+One case is not caught. If the block alone is reset after atom ``n`` of a run
+and software then sets ``ATOM_COUNT`` to exactly the number of atoms the
+sender has left, the old atoms' last flag falls where the new count expects
+it, and they are taken as the new run. A first-beat flag or a run tag on
+``atom_in`` would catch it.
 
 Floorplan
 ---------

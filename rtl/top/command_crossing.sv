@@ -1,0 +1,134 @@
+// Core side of the run command, abort and status crossings, with the run's
+// own copy of the configuration.
+module command_crossing (
+  input  logic         clk,
+  input  logic         rst,
+  // from the APB side
+  input  logic         run_request,
+  input  logic         abort_request,
+  input  logic         apb_reset_state,
+  input  logic [191:0] snapshot_box,
+  input  logic [95:0]  snapshot_origin,
+  input  logic [9:0]   snapshot_count,
+  output logic         run_ack,
+  output logic         abort_seen,
+  // to and from the sequencer
+  input  logic         take,
+  input  logic         withdraw,
+  output logic         run_pending,
+  output logic         command_arrived,
+  output logic         abort_event,
+  output logic         apb_reset_seen,
+  output logic [191:0] cfg_box,
+  output logic [95:0]  cfg_origin,
+  output logic [8:0]   last_atom,
+  // status toward the APB side
+  input  logic [8:0]   status,
+  output logic         status_send,
+  output logic [9:0]   status_data,
+  input  logic         status_ack
+);
+
+  // These synchronisers keep running through a core reset, because the
+  // toggles below follow the APB side's while the core is in reset.
+  logic run_request_synced;
+  logic abort_request_synced;
+  logic apb_in_reset;
+  logic status_ack_synced;
+
+  pme_sync u_run_request_sync (
+    .clk     (clk),
+    .rst     (1'b0),
+    .async_in(run_request),
+    .sync_out(run_request_synced)
+  );
+
+  pme_sync u_abort_request_sync (
+    .clk     (clk),
+    .rst     (1'b0),
+    .async_in(abort_request),
+    .sync_out(abort_request_synced)
+  );
+
+  pme_sync u_apb_reset_sync (
+    .clk     (clk),
+    .rst     (1'b0),
+    .async_in(apb_reset_state),
+    .sync_out(apb_in_reset)
+  );
+
+  pme_sync u_status_ack_sync (
+    .clk     (clk),
+    .rst     (1'b0),
+    .async_in(status_ack),
+    .sync_out(status_ack_synced)
+  );
+
+  // The APB side follows our toggles for three apb_clk cycles after its
+  // reset, so no command is taken until that window has surely passed here.
+  localparam int HOLD_CYCLES = 48;
+
+  logic [5:0] hold_count;
+
+  always_ff @(posedge clk) begin
+    if (apb_in_reset) begin
+      hold_count <= 6'(HOLD_CYCLES);
+    end else if (hold_count != '0) begin
+      hold_count <= hold_count - 6'd1;
+    end
+  end
+
+  assign apb_reset_seen = apb_in_reset || hold_count != '0;
+
+  // run command
+  // In a core reset the acknowledgment follows the request, which discards a
+  // pending command. With both sides in reset it goes to zero so that the
+  // two toggles settle.
+  always_ff @(posedge clk) begin
+    if (rst && apb_reset_seen) begin
+      run_ack <= 1'b0;
+    end else if (rst || take || withdraw) begin
+      run_ack <= run_request_synced;
+    end
+  end
+
+  assign run_pending = run_request_synced != run_ack && !apb_reset_seen && !rst;
+
+  logic request_seen;
+
+  always_ff @(posedge clk) begin
+    request_seen <= run_request_synced;
+  end
+
+  assign command_arrived = run_request_synced != request_seen && run_pending;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      cfg_box    <= snapshot_box;
+      cfg_origin <= snapshot_origin;
+      last_atom  <= 9'(snapshot_count - 10'd1);
+    end
+  end
+
+  // abort command
+  always_ff @(posedge clk) begin
+    if (rst && apb_reset_seen) begin
+      abort_seen <= 1'b0;
+    end else begin
+      abort_seen <= abort_request_synced;
+    end
+  end
+
+  assign abort_event = abort_request_synced != abort_seen && !apb_reset_seen && !rst;
+
+  // status sender
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_send <= status_ack_synced;
+    end else if (status_send == status_ack_synced) begin
+      status_send <= !status_send;
+      status_data <= {request_seen, status};
+    end
+  end
+
+endmodule
