@@ -1,0 +1,234 @@
+Floorplan
+=========
+
+pme_mesh is placed as one top level with four copies of the hardened
+partition ``grid_engine``. Both levels are sized here from their first
+scan-inserted synthesis on the approved cell list, and the flow in ``flow/``
+builds them exactly as described. Figures name the run that produced them
+(the records are in ``runs/``). Runs before clock tree synthesis use ideal
+clocks, and the register files and atom-store SRAMs have a typical view only,
+so every slack below is an estimate.
+
+grid_engine
+-----------
+
+Size
+~~~~
+
+The partition is sized for 52% utilisation after routing, counting cells,
+taps and macros over the core. We start from the synthesized netlist, add the
+scan flops and then the growth that the clock tree, hold buffers and timing
+repair bring. Past ASAP7 blocks grew 8 to 24% from the scan netlist to routing,
+more the further timing was missed, and we assume 20% because the first
+placement still misses by a few tens of picoseconds.
+
+=====================================  ============  ==========================
+item                                   area (um2)    source
+=====================================  ============  ==========================
+standard cells after synthesis          7,065         run grid_engine-synth-1
+scan flops (6,697 x 0.073 um2 more)     489           SDFHx1 against DFFHQNx1
+growth to routing, 20%                  1,511         assumed
+four register files                     1,124         8.36 x 33.6 um each
+taps and end caps                       73            2,520 cells of 0.029 um2
+total at routing                        10,262
+core at 52%                             19,735
+=====================================  ============  ==========================
+
+A 3:2 rectangle of that area is 172 x 115 um. The core is 172.152 x 114.75 um
+(3,188 sites by 425 rows) and the die adds a 1.08 um margin on every side, so
+the die is 174.312 x 116.91 um. The plan's 127 x 85 um assumed 26,000 cells.
+Synthesis gave 55,959 cells (6,697 flops, 21,617 AO/OA gates, 7,107 XOR and
+XNOR gates), so the partition is 1.8 times the planned area.
+
+Register files
+~~~~~~~~~~~~~~
+
+The four ``fakeregfile_128x64`` stand flush with the north core edge in two
+facing pairs. Banks 0 and 1 form the west pair and banks 2 and 3 the east pair,
+since an unload beat reads banks 0 and 1 or banks 2 and 3 together. In each
+pair the west bank is mirrored (MY), which brings its pins to its east side,
+and the east bank is upright (R0) with its pins on its west side. The two pin
+columns face an 18.036 um channel that holds the accumulate pipelines of both
+banks. The west pair is flush with the west core edge and the east pair with
+the east core edge, so no row narrower than 14 um is left beside a macro.
+
+==========  ======  ===========  ===========
+bank        orient  x (um)       y (um)
+==========  ======  ===========  ===========
+0           MY      1.080        82.224
+1           R0      27.476       82.224
+2           MY      138.476      82.224
+3           R0      164.872      82.224
+==========  ======  ===========  ===========
+
+The bottom edge of each bank is on the 48 nm M4 grid, so its M4 pins line up
+with the tracks, which leaves the top 6 nm below the core edge. A keep-out of
+1.08 um around each bank is cut from the rows. The channel rows are then
+15.9 um long, which is enough for the taps.
+
+Each register file has 146 inputs, and its typical-only view asks for 50 ps
+of hold at every corner. Two to five BUFx2 (0.073 um2) on each input take up
+to 107 um2 a pair, about 210 um2 at placement density, which is a third of the
+channel beside the macros. The rest of the channel and the area below it take
+the read, forward and write registers.
+
+Pins
+~~~~
+
+All 662 signal pins are on the south edge on M5, 0.24 um apart (five M5
+tracks), in data-flow order from west to east: packet in (``pkt_*``),
+partials out (``sum_*``), unload out (``gout_*``), load in (``gin_*``),
+control (``ctl_*``, ``clk_en``, ``rst_n``) and scan (``scan_*``). ``clk`` is
+at the middle of the edge (x = 86.94 um), so the tree starts from the centre.
+The pins take 158.9 um of the 172 um edge.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M6. The grid has M1 and M2 rails on every row, M5
+straps (0.12 um wide, 5.4 um pitch) and M6 straps (0.288 um wide, 5.4 um
+pitch), and the supply pins are the M6 straps. The register files have their
+supply on M4 bars across the macro, so a macro grid lays M5 straps at 2.7 um
+pitch over each bank and drops vias to the M4 bars. Both supply nets pass
+``check_power_grid``.
+
+Scan
+~~~~
+
+Every flop is swapped for the SDFH flop of the same drive and threshold after
+the floorplan, and the chains are stitched after global placement. The flops
+are cut into four vertical stripes of equal count, one chain each, and each
+stripe is walked in rows of 5 um. The four chains in run grid_engine-place-1
+hold 1,674, 1,674, 1,674 and 1,675 flops. SDFH has only an inverted output,
+so each chain inverts at every stage.
+
+Placement result
+~~~~~~~~~~~~~~~~
+
+==============================  ==================
+figure (run grid_engine-place-1)  value
+==============================  ==================
+logic cells                      59,081
+utilisation (cells and macros)   47%
+worst setup slack at SS          -24.1 ps
+total negative slack at SS       -1,790 ps
+SLVT share of cells              19.5%
+==============================  ==================
+
+pme_mesh
+--------
+
+Arrangement
+~~~~~~~~~~~
+
+The top is a west-to-east spine with two engines north and two south of it.
+``u_engine0`` (NW) and ``u_engine1`` (NE) stand in R0 with their pins on
+their south edge, ``u_engine2`` (SW) and ``u_engine3`` (SE) are mirrored (MX)
+so that their pins face north. Every engine therefore has its pins on the
+spine. The west and east engines are 11.976 um apart.
+
+The two ``fakeram7_256x256`` of the atom store are 84 um tall and can't stand
+in the spine, and a FinFET bit cell must not be turned by 90 degrees. They
+stand in a west column instead, one north and one south of the spine's west
+end, flush with the west core edge. The north SRAM is mirrored (MY) and the
+south SRAM turned by 180 degrees, so both have their pins on their east side,
+facing a 20 um read channel that holds their read registers. Atom input,
+frame transform and result stream sit at the spine's west end next to the
+channel, packet issue and reduction at the spine centre, which is equally far
+from the four engines, and the grid port logic in a 20 um column at the east
+end.
+
+=========================  ======  ===================
+instance                   orient  lower left (um)
+=========================  ======  ===================
+``u_engine0``              R0      54.432, 198.180
+``u_engine1``              R0      240.720, 198.180
+``u_engine2``              MX      54.432, 1.080
+``u_engine3``              MX      240.720, 1.080
+atom store 0 (north)       MY      1.080, 198.180
+atom store 1 (south)       R180    1.080, 33.984
+=========================  ======  ===================
+
+Size
+~~~~
+
+The width adds up from the west: the 1.08 um margin, the SRAM (33.25 um), the
+read channel (20 um), two engines (174.312 um each) with the 12 um channel
+between them, the port column (20 um) and the east margin, 436.32 um in all.
+
+The spine height comes from the nets that cross it lengthwise. About 780 nets
+run between the spine's west end, its centre and the east engines' pins. They
+run on M4 (20.8 tracks per um) and M6 (15.6 tracks per um), and we leave half
+of those tracks for local routing and the M6 straps, which gives 18 usable
+tracks per um and a spine of at least 43 um. The spine also holds most of the
+top's own logic. Synthesis of the top (run pme_mesh-synth-1) gave 93,377
+cells, 12,046 um2 of them standard cells, against the planned 17,000 cells.
+With its 14,756 scan flops that is 13,123 um2, and a spine of 80 um leaves
+49,233 um2 outside the macros, so the top's own logic starts at 27% of it.
+The die is 436.32 x 316.17 um (1.38:1, near 4:3), and the core is 136,331 um2.
+
+Pins
+~~~~
+
+Atom input and result stream pins are on the west edge and the grid ports on
+the east edge, on M4 at 0.288 um pitch across the middle of the spine. Clock,
+resets, APB and scan pins come up the channel between ``u_engine2`` and
+``u_engine3`` on M5 at 0.096 um pitch. There are 126 of them, so the row is
+12.1 um long and overhangs the channel by 0.06 um at each end.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7, and M8 and M9 carry power only. The grid repeats
+the partition's rails and M5 and M6 straps over the top's own rows, and adds
+M7 straps (0.544 um, 10.8 um pitch), M8 and M9 straps (1.6 um, 25 um pitch)
+and supply pins on M9. Over each engine the M7 straps drop vias onto the
+engine's M6 supply pins. Over each SRAM, M5 straps reach its M4 supply bars.
+The vias between M6 and M7 and between M7 and M8 are cut at 78 nm pitch and
+those between M8 and M9 at 114 nm, because pdngen's default arrays break the
+kit's via spacing above M6.
+
+Cell list
+---------
+
+``scripts/approved_cells.py`` builds the approved list from the installed
+kit at build time, into ``build/cells/``. It removes every cell with a
+fractional drive (``xp`` in its name, except ``FILLERxp5``), the full adder,
+half adder and majority cells, and every AOI or OAI gate whose branch digits
+contain a 3. Every flow step uses the removed cells as dont-use. The flow also
+keeps ``DFFHQx4`` (which has no scan twin), negative-edge and asynchronous
+flops and latches out of synthesis and repair. The same script checks the
+synthesized and placed netlists and exits non-zero on any cell off the list.
+``--self-test`` shows it rejecting an ``INVxp33`` in a small netlist.
+
+Checks
+------
+
+``make ci-flow`` builds grid_engine through global placement and then runs
+``flow/check.tcl`` and ``scripts/check_floorplan.py`` on the database. The
+first fails on an SDC line that matches nothing, any line of
+``check_setup -verbose``, a macro that is not fixed, inside the core, on the
+manufacturing grid and apart from the others, a turned macro, or a supply pin
+or supply net that is not connected. The second holds the placed layout and
+the level's settings in ``flow/LEVEL.mk`` to this document:
+
+=========================  ==================================  ==========================
+rule                       grid_engine                         pme_mesh
+=========================  ==================================  ==========================
+aspect ratio               1.5 within 0.1                      4:3 within 0.2
+utilisation at placement   at most 48.1% (52% less 8% growth)  rows at most 50%
+pin sides and layers       south, M5, ``clk`` within 1 um      west and east on M4,
+                           of the middle                       south on M5
+macros                     four, two MY and two R0, flush      two SRAMs (MY, R180) flush
+                           north                               west, four engines (R0, MX)
+keep-out                   no row within 1 um of a macro       no row within 1 um of a macro
+rows                       none under 14 um, a tap in each     a tap in each
+channels                                                       at most 12 um between engines
+scan                       four chains on clk                  three on clk, one on apb_clk
+chain lengths              within one flop per clock           within one flop per clock
+top routing layer          M6                                  M7
+=========================  ==================================  ==========================
+
+Both scripts show a failure on a bad input with ``--self-test``: the cell
+check rejects an ``INVxp33``, and the floorplan check rejects a pin moved to
+the north edge and a macro turned by 90 degrees.

@@ -1,0 +1,30 @@
+# grid_engine settings, by stage
+
+# Synthesis
+SOURCES := $(wildcard rtl/engine/*_pkg.sv) $(wildcard rtl/lib/*.sv) $(filter-out %_pkg.sv,$(wildcard rtl/engine/*.sv))
+BLACKBOX_MODULES :=
+BLACKBOX_PARAMETERS :=
+MACRO_LEFS := $(KIT)/lef/fakeregfile_128x64.lef
+MACRO_LIBS := $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+ALLOWED_MACROS := fakeregfile_128x64
+HARD_BLOCKS :=
+BLOCK_VIEWS :=
+CLOCK_PERIOD := 943
+SYNTH_VT := L R SL
+SYNTH_DONT_USE := DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
+TIE_HIGH := TIEHIx1_ASAP7_75t_L H
+TIE_LOW := TIELOx1_ASAP7_75t_L L
+
+# Every stage after synthesis
+FLOW_DONT_USE := DFFHQx4* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* ICG* TAPCELL* FILLER* DECAP*
+
+# Placement
+PLACE_DENSITY := 0.60
+MAX_UTILIZATION := 70
+
+# Scan: chains as {clock {scan port indices}}, and flops that must not end one
+SCAN_CHAINS := clk {0 1 2 3}
+SCAN_AVOID_LAST := *meta*
+
+# Routing
+TOP_ROUTING_LAYER := M6

@@ -1,0 +1,31 @@
+# pme_mesh settings, by stage
+
+# Synthesis: grid_engine is a hardened block, read from its own views
+SOURCES := $(wildcard rtl/engine/*_pkg.sv rtl/top/*_pkg.sv) $(wildcard rtl/lib/*.sv) \
+  $(filter-out %_pkg.sv,$(wildcard rtl/engine/*.sv rtl/top/*.sv))
+BLACKBOX_MODULES := grid_engine
+BLACKBOX_PARAMETERS := POINTS_PER_CYCLE
+HARD_BLOCKS := grid_engine
+BLOCK_VIEWS := build/grid_engine/grid_engine.lef build/grid_engine/grid_engine_SS.lib build/grid_engine/grid_engine_FF.lib
+MACRO_LEFS := $(KIT)/lef/fakeram7_256x256.lef build/grid_engine/grid_engine.lef
+MACRO_LIBS := $(KIT)/lib/NLDM/fakeram7_256x256.lib $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+ALLOWED_MACROS := fakeram7_256x256 grid_engine
+CLOCK_PERIOD := 943
+SYNTH_VT := L R SL
+SYNTH_DONT_USE := DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*
+TIE_HIGH := TIEHIx1_ASAP7_75t_L H
+TIE_LOW := TIELOx1_ASAP7_75t_L L
+
+# Every stage after synthesis
+FLOW_DONT_USE := DFFHQx4* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* ICG* TAPCELL* FILLER* DECAP*
+
+# Placement
+PLACE_DENSITY := 0.65
+MAX_UTILIZATION := 80
+
+# Scan: chains as {clock {scan port indices}}, and flops that must not end one
+SCAN_CHAINS := clk {16 17 18} apb_clk {19}
+SCAN_AVOID_LAST := *meta*
+
+# Routing
+TOP_ROUTING_LAYER := M7
