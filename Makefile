@@ -113,13 +113,14 @@ $(OUT)/placed.png: $(OUT)/placed.odb flow/picture.py
 
 # Views of a hardened block for the level above, one corner a session
 
-abstract: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_SS.lib $(OUT)/$(LEVEL)_FF.lib
+abstract: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_SS.lib $(OUT)/$(LEVEL)_TT.lib $(OUT)/$(LEVEL)_FF.lib
 
 $(OUT)/abstract.hash: $(OUT)/placed.odb flow/abstract.tcl $(COMMON) FORCE
 	$(hash_inputs)
 
-$(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_SS.lib $(OUT)/$(LEVEL)_FF.lib &: $(OUT)/abstract.hash
+$(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_SS.lib $(OUT)/$(LEVEL)_TT.lib $(OUT)/$(LEVEL)_FF.lib &: $(OUT)/abstract.hash
 	CORNERS=SS $(OPENROAD) flow/abstract.tcl > $(OUT)/logs/abstract_SS.log
+	CORNERS=TT $(OPENROAD) flow/abstract.tcl > $(OUT)/logs/abstract_TT.log
 	CORNERS=FF $(OPENROAD) flow/abstract.tcl > $(OUT)/logs/abstract_FF.log
 
 ifneq ($(BLOCK_VIEWS),)
@@ -145,3 +146,13 @@ ci-flow:
 
 clean:
 	rm -rf $(OUT)
+
+# Project checks
+
+.PHONY: ci xcheck
+
+xcheck:
+	scripts/xcheck.sh
+
+ci:
+	scripts/ci.sh

@@ -15,6 +15,25 @@ sdc = ["constraints/grid_engine.sdc"]
 name = "shift"
 sdc = ["constraints/grid_engine.sdc"]
 
+# Port budgets of the partition, as shares of the core period. The top's
+# registers and wires take the rest, so these are set by the floorplan, not
+# by the chip's specification.
+[[timing.port]]
+name = "clk_en"
+input_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
