@@ -1,0 +1,2167 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of pme_mesh
+module pme_mesh_tb;
+
+  import pme_mesh_tb_pkg::*;
+
+  localparam int SLOTS = 2;
+  localparam int CONFIG_SLOT_WORDS = 16;
+  localparam int ATOM_SLOT_BEATS = 2 * MAX_ATOMS;
+  localparam int RESULT_SLOT_BEATS = RESULT_BEATS * MAX_ATOMS;
+  localparam logic [127:0] UNFILLED = 128'h5EED_0BAD_5EED_0BAD_5EED_0BAD_5EED_0BAD;
+
+  // Bounded waits on a bench condition, one clk cycle a poll
+  `define WAIT_FOR(condition, limit, what) \
+    begin \
+      int waited_cycles; \
+      waited_cycles = 0; \
+      while (!(condition)) begin \
+        @(posedge clk); \
+        waited_cycles++; \
+        if (waited_cycles > (limit)) begin \
+          bench_abort($sformatf("timeout after %0d cycles waiting for %s", waited_cycles, what)); \
+        end \
+      end \
+    end
+
+  // ---------------------------------------------------------------------------
+  // Run options
+
+  string test_name = "workload";
+  string case_name [SLOTS] = '{"workload", "small"};
+  int unsigned seed = 1;
+  real period_ns = 0.943;
+  real apb_period_ns = 10.0;
+  real apb_phase_ns = 3.37;
+  real watchdog_us = 400.0;
+  int error_limit = 40;
+
+  function automatic void read_plusargs();
+    string text;
+    if ($value$plusargs("test=%s", text)) begin
+      test_name = text;
+    end
+    if ($value$plusargs("case=%s", text)) begin
+      case_name[0] = text;
+    end
+    if ($value$plusargs("case2=%s", text)) begin
+      case_name[1] = text;
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("apb_period_ns=%f", apb_period_ns));
+    void'($value$plusargs("apb_phase_ns=%f", apb_phase_ns));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("error_limit=%d", error_limit));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+
+  logic clk = 1'b0;
+  logic apb_clk = 1'b0;
+  longint cycle = 0;
+
+  // Split each period into whole picoseconds, so that rounding of the two
+  // halves does not stretch the period.
+  task automatic start_clocks();
+    real clk_high;
+    real clk_low;
+    real apb_high;
+    real apb_low;
+    clk_high = $floor(period_ns * 500.0) / 1000.0;
+    clk_low = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - clk_high;
+    apb_high = $floor(apb_period_ns * 500.0) / 1000.0;
+    apb_low = $floor(apb_period_ns * 1000.0 + 0.5) / 1000.0 - apb_high;
+    fork
+      forever begin
+        #(clk_low) clk = 1'b1;
+        #(clk_high) clk = 1'b0;
+      end
+      begin
+        #(apb_phase_ns);
+        forever begin
+          apb_clk = 1'b1;
+          #(apb_high) apb_clk = 1'b0;
+          #(apb_low);
+        end
+      end
+    join_none
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+
+  logic         rst_n = 1'b0;
+  logic         atom_in_valid = 1'b0;
+  logic         atom_in_ready;
+  logic [127:0] atom_in_data = '0;
+  logic         atom_in_last = 1'b0;
+  logic         result_valid;
+  logic         result_ready = 1'b0;
+  logic [127:0] result_data;
+  logic         result_last;
+  logic         grid_out_valid;
+  logic         grid_out_ready = 1'b0;
+  logic [127:0] grid_out_data;
+  logic         grid_out_last;
+  logic         grid_in_valid = 1'b0;
+  logic         grid_in_ready;
+  logic [127:0] grid_in_data = '0;
+  logic         grid_in_last = 1'b0;
+  logic         apb_rst_n = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en = 1'b0;
+  logic [19:0]  scan_in = '0;
+  logic [19:0]  scan_out;
+
+  pme_mesh dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .atom_in_valid (atom_in_valid),
+    .atom_in_ready (atom_in_ready),
+    .atom_in_data  (atom_in_data),
+    .atom_in_last  (atom_in_last),
+    .result_valid  (result_valid),
+    .result_ready  (result_ready),
+    .result_data   (result_data),
+    .result_last   (result_last),
+    .grid_out_valid(grid_out_valid),
+    .grid_out_ready(grid_out_ready),
+    .grid_out_data (grid_out_data),
+    .grid_out_last (grid_out_last),
+    .grid_in_valid (grid_in_valid),
+    .grid_in_ready (grid_in_ready),
+    .grid_in_data  (grid_in_data),
+    .grid_in_last  (grid_in_last),
+    .apb_clk       (apb_clk),
+    .apb_rst_n     (apb_rst_n),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Errors and the end of a run
+
+  int error_count = 0;
+  int grid_beats_checked = 0;
+  int result_beats_checked = 0;
+  int runs_checked = 0;
+  bit bench_done = 1'b0;
+
+  function automatic void report_error(string message);
+    error_count++;
+    if (error_count <= error_limit) begin
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+    end else if (error_count == error_limit + 1) begin
+      $display("ERROR %0.3f ns: later errors are counted, not printed", $realtime);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void finish_bench();
+    if (bench_done) begin
+      return;
+    end
+    bench_done = 1'b1;
+    $display("SUMMARY test %s: %0d runs checked, %0d grid beats and %0d result beats compared, %0d errors",
+             test_name, runs_checked, grid_beats_checked, result_beats_checked, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic void bench_abort(string message);
+    report_error(message);
+    finish_bench();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Random numbers
+
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic real random_ns(real limit);
+    return limit * real'(random_below(1000)) / 1000.0;
+  endfunction
+
+  function automatic logic [127:0] random128();
+    return {random32(), random32(), random32(), random32()};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Test vectors
+
+  logic [31:0]  config_mem    [SLOTS * CONFIG_SLOT_WORDS];
+  logic [127:0] atom_mem      [SLOTS * ATOM_SLOT_BEATS];
+  logic [127:0] potential_mem [SLOTS * GRID_BEATS];
+  logic [127:0] grid_mem      [SLOTS * GRID_BEATS];
+  logic [127:0] result_mem    [SLOTS * RESULT_SLOT_BEATS];
+  int           atom_count    [SLOTS];
+
+  function automatic int count_unfilled(string file, int first, int count, int kind);
+    int missing;
+    missing = 0;
+    for (int index = first; index < first + count; index++) begin
+      case (kind)
+        0: missing += (atom_mem[index] === UNFILLED) ? 1 : 0;
+        1: missing += (potential_mem[index] === UNFILLED) ? 1 : 0;
+        2: missing += (grid_mem[index] === UNFILLED) ? 1 : 0;
+        default: missing += (result_mem[index] === UNFILLED) ? 1 : 0;
+      endcase
+    end
+    if (missing != 0) begin
+      report_error($sformatf("%s is missing or short: %0d of %0d words not loaded", file, missing, count));
+    end
+    return missing;
+  endfunction
+
+  // Every array is prefilled with a marker first, because a missing or short
+  // file is only a warning in some simulators and would leave zeros behind.
+  task automatic load_case(int slot);
+    string folder;
+    int missing;
+    folder = {"tests/cases/", case_name[slot], "/"};
+    for (int index = 0; index < CONFIG_SLOT_WORDS; index++) begin
+      config_mem[slot * CONFIG_SLOT_WORDS + index] = UNFILLED[31:0];
+    end
+    for (int index = 0; index < ATOM_SLOT_BEATS; index++) begin
+      atom_mem[slot * ATOM_SLOT_BEATS + index] = UNFILLED;
+    end
+    for (int index = 0; index < GRID_BEATS; index++) begin
+      potential_mem[slot * GRID_BEATS + index] = UNFILLED;
+      grid_mem[slot * GRID_BEATS + index] = UNFILLED;
+    end
+    for (int index = 0; index < RESULT_SLOT_BEATS; index++) begin
+      result_mem[slot * RESULT_SLOT_BEATS + index] = UNFILLED;
+    end
+
+    $readmemh({folder, "config.memh"}, config_mem, slot * CONFIG_SLOT_WORDS,
+              slot * CONFIG_SLOT_WORDS + CONFIG_SLOT_WORDS - 1);
+    missing = 0;
+    for (int word = 0; word < CONFIG_WORDS; word++) begin
+      if (config_mem[slot * CONFIG_SLOT_WORDS + word] === UNFILLED[31:0]) begin
+        missing++;
+      end
+    end
+    atom_count[slot] = int'(config_mem[slot * CONFIG_SLOT_WORDS + 9]);
+    if (missing != 0 || atom_count[slot] < 1 || atom_count[slot] > MAX_ATOMS) begin
+      bench_abort($sformatf("%sconfig.memh is missing or holds no valid ATOM_COUNT", folder));
+      return;
+    end
+
+    $readmemh({folder, "atoms.memh"}, atom_mem, slot * ATOM_SLOT_BEATS,
+              slot * ATOM_SLOT_BEATS + 2 * atom_count[slot] - 1);
+    $readmemh({folder, "potential.memh"}, potential_mem, slot * GRID_BEATS, slot * GRID_BEATS + GRID_BEATS - 1);
+    $readmemh({folder, "grid.memh"}, grid_mem, slot * GRID_BEATS, slot * GRID_BEATS + GRID_BEATS - 1);
+    $readmemh({folder, "results.memh"}, result_mem, slot * RESULT_SLOT_BEATS,
+              slot * RESULT_SLOT_BEATS + RESULT_BEATS * atom_count[slot] - 1);
+    missing = 0;
+    missing += count_unfilled({folder, "atoms.memh"}, slot * ATOM_SLOT_BEATS, 2 * atom_count[slot], 0);
+    missing += count_unfilled({folder, "potential.memh"}, slot * GRID_BEATS, GRID_BEATS, 1);
+    missing += count_unfilled({folder, "grid.memh"}, slot * GRID_BEATS, GRID_BEATS, 2);
+    missing += count_unfilled({folder, "results.memh"}, slot * RESULT_SLOT_BEATS,
+                              RESULT_BEATS * atom_count[slot], 3);
+    if (missing != 0) begin
+      bench_abort($sformatf("test vectors of case %s are incomplete", case_name[slot]));
+    end
+    note($sformatf("case %s in slot %0d: %0d atoms", case_name[slot], slot, atom_count[slot]));
+  endtask
+
+  function automatic logic [31:0] config_word(int slot, int word);
+    return config_mem[slot * CONFIG_SLOT_WORDS + word];
+  endfunction
+
+  function automatic logic [127:0] atom_beat(int slot, int beat);
+    return atom_mem[slot * ATOM_SLOT_BEATS + beat % (2 * atom_count[slot])];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Shared stream state
+
+  // Set when the block may drop an offered beat (reset or abort in flight).
+  bit withdraw_allowed = 1'b0;
+  // Set when every valid and ready output must be low.
+  bit core_quiet = 1'b0;
+  bit x_check_enable = 1'b0;
+  // Cycles left in which beats may still cross after a reset or abort.
+  int discard_countdown = 0;
+  bit discard_senders = 1'b0;
+  // Beats still held by a sender when the core reset took effect. The block
+  // may drain them (up to their last flag) instead of failing the next run.
+  int atom_drainable = 0;
+  int grid_in_drainable = 0;
+  longint last_progress_cycle = 0;
+
+  // ---------------------------------------------------------------------------
+  // Atom sender
+
+  beat_t  atom_queue [$];
+  int     atom_gap_percent = 0;
+  bit     atom_flush_request = 1'b0;
+  bit     atom_window_open = 1'b0;
+  int     atom_transfer_count = 0;
+  // The sender pauses once this many beats have been taken, -1 never.
+  int     atom_stop_at = -1;
+  bit     atom_record = 1'b0;
+  longint atom_transfer_cycle [$];
+  real    atom_transfer_time [$];
+
+  // The request is served on the next edge, so a push must wait one more.
+  task automatic flush_atoms();
+    atom_flush_request = 1'b1;
+    repeat (2) @(posedge clk);
+  endtask
+
+  function automatic void push_atoms(int slot, int beats, int last_beat);
+    beat_t beat;
+    for (int index = 0; index < beats; index++) begin
+      beat.data = atom_beat(slot, index);
+      beat.last = (index == last_beat);
+      atom_queue.push_back(beat);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (atom_in_valid && atom_in_ready) begin
+      if (!atom_window_open && discard_countdown == 0 && atom_drainable == 0) begin
+        report_error($sformatf("atom_in beat taken while no run may take atoms (queue holds %0d beats)",
+                               atom_queue.size()));
+      end
+      atom_transfer_count++;
+      last_progress_cycle = cycle;
+      if (atom_record) begin
+        atom_transfer_cycle.push_back(cycle);
+        atom_transfer_time.push_back($realtime);
+      end
+      if (atom_drainable > 0) begin
+        atom_drainable--;
+      end else if (atom_in_last) begin
+        atom_window_open = 1'b0;
+      end
+      if (atom_queue.size() != 0) begin
+        void'(atom_queue.pop_front());
+      end
+    end
+
+    if (atom_flush_request) begin
+      atom_queue.delete();
+      atom_drainable = 0;
+      atom_flush_request = 1'b0;
+    end
+
+    if (atom_queue.size() != 0 && random_below(100) >= atom_gap_percent
+        && !(atom_stop_at >= 0 && atom_transfer_count >= atom_stop_at)) begin
+      atom_in_valid <= 1'b1;
+      atom_in_data <= atom_queue[0].data;
+      atom_in_last <= atom_queue[0].last;
+    end else begin
+      atom_in_valid <= 1'b0;
+      atom_in_data <= random128();
+      atom_in_last <= random32() % 2 == 1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Potential sender, standing in for the FFT unit
+
+  beat_t  grid_in_queue [$];
+  int     grid_in_gap_percent = 0;
+  bit     grid_in_flush_request = 1'b0;
+  bit     grid_in_resend_request = 1'b0;
+  int     grid_in_resend_slot = 0;
+  int     grid_in_hold = 0;
+  bit     grid_window_open = 1'b0;
+  int     grid_in_transfer_count = 0;
+  int     grid_in_stream_index = 0;
+  longint grid_in_first_cycle = 0;
+  longint grid_in_last_cycle = 0;
+
+  // The FFT unit answers each complete charge grid with one potential grid,
+  // fft_latency cycles after its last beat, unless it is still sending.
+  bit     fft_auto = 1'b1;
+  int     fft_latency = 20;
+  int     fft_countdown = -1;
+  int     fft_slot = 0;
+
+  function automatic void push_potential(int slot, int beats, int last_beat);
+    beat_t beat;
+    for (int index = 0; index < beats; index++) begin
+      beat.data = potential_mem[slot * GRID_BEATS + index % GRID_BEATS];
+      beat.last = (index == last_beat);
+      grid_in_queue.push_back(beat);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (grid_in_valid && grid_in_ready) begin
+      if (!grid_window_open && discard_countdown == 0 && grid_in_drainable == 0) begin
+        report_error($sformatf("grid_in beat taken while no run may take the potential (queue holds %0d beats)",
+                               grid_in_queue.size()));
+      end
+      grid_in_transfer_count++;
+      last_progress_cycle = cycle;
+      if (grid_in_stream_index == 0) begin
+        grid_in_first_cycle = cycle;
+      end
+      grid_in_last_cycle = cycle;
+      grid_in_stream_index++;
+      if (grid_in_last) begin
+        grid_in_stream_index = 0;
+      end
+      if (grid_in_drainable > 0) begin
+        grid_in_drainable--;
+      end else if (grid_in_last) begin
+        grid_window_open = 1'b0;
+      end
+      if (grid_in_queue.size() != 0) begin
+        void'(grid_in_queue.pop_front());
+      end
+    end
+
+    if (grid_in_flush_request) begin
+      grid_in_queue.delete();
+      grid_in_drainable = 0;
+      fft_countdown = -1;
+      grid_in_flush_request = 1'b0;
+    end
+    if (grid_in_resend_request) begin
+      grid_in_queue.delete();
+      grid_in_drainable = 0;
+      push_potential(grid_in_resend_slot, GRID_BEATS, GRID_BEATS - 1);
+      grid_in_hold = 6;
+      grid_in_resend_request = 1'b0;
+    end
+    if (fft_countdown == 0) begin
+      push_potential(fft_slot, GRID_BEATS, GRID_BEATS - 1);
+      fft_countdown = -1;
+    end else if (fft_countdown > 0) begin
+      fft_countdown--;
+    end
+
+    if (grid_in_hold > 0) begin
+      grid_in_hold--;
+      grid_in_valid <= 1'b0;
+      grid_in_data <= random128();
+      grid_in_last <= 1'b0;
+    end else if (grid_in_queue.size() != 0 && random_below(100) >= grid_in_gap_percent) begin
+      grid_in_valid <= 1'b1;
+      grid_in_data <= grid_in_queue[0].data;
+      grid_in_last <= grid_in_queue[0].last;
+    end else begin
+      grid_in_valid <= 1'b0;
+      grid_in_data <= random128();
+      grid_in_last <= random32() % 2 == 1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Charge grid receiver and checker
+
+  int     gridout_plan [$];
+  int     gridout_index = 0;
+  int     gridout_grids_done = 0;
+  int     gridout_ready_percent = 100;
+  int     gridout_stall_per_mille = 0;
+  int     gridout_stall_max = 1;
+  int     gridout_stall_left = 0;
+  bit     gridout_force_low = 1'b0;
+  longint gridout_first_cycle = 0;
+  longint gridout_last_cycle = 0;
+
+  always @(posedge clk) begin
+    int slot;
+    logic [127:0] expected;
+    if (grid_out_valid && grid_out_ready) begin
+      last_progress_cycle = cycle;
+      if (gridout_plan.size() == 0) begin
+        report_error($sformatf("grid_out beat %h with no run expecting one", grid_out_data));
+      end else begin
+        slot = gridout_plan[0];
+        expected = grid_mem[slot * GRID_BEATS + gridout_index];
+        grid_beats_checked++;
+        if (grid_out_data !== expected) begin
+          report_error($sformatf("grid_out beat %0d of case %s: expected %h, seen %h",
+                                 gridout_index, case_name[slot], expected, grid_out_data));
+        end
+        if (grid_out_last !== (gridout_index == GRID_BEATS - 1)) begin
+          report_error($sformatf("grid_out beat %0d of case %s: grid_out_last is %b",
+                                 gridout_index, case_name[slot], grid_out_last));
+        end
+        if (gridout_index == 0) begin
+          gridout_first_cycle = cycle;
+        end
+        if (gridout_index == GRID_BEATS - 1) begin
+          gridout_last_cycle = cycle;
+          gridout_index = 0;
+          void'(gridout_plan.pop_front());
+          gridout_grids_done++;
+          grid_window_open = 1'b1;
+          if (fft_auto && grid_in_queue.size() == 0 && fft_countdown < 0) begin
+            fft_slot = slot;
+            fft_countdown = fft_latency;
+          end
+        end else begin
+          gridout_index++;
+        end
+      end
+    end
+
+    if (gridout_force_low) begin
+      grid_out_ready <= 1'b0;
+    end else if (gridout_stall_left > 0) begin
+      gridout_stall_left--;
+      grid_out_ready <= 1'b0;
+    end else if (gridout_stall_per_mille > 0 && random_below(1000) < gridout_stall_per_mille) begin
+      gridout_stall_left = 1 + random_below(gridout_stall_max);
+      grid_out_ready <= 1'b0;
+    end else begin
+      grid_out_ready <= random_below(100) < gridout_ready_percent;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Result receiver and checker
+
+  int     result_plan [$];
+  int     result_index = 0;
+  int     result_runs_done = 0;
+  int     result_beat_count = 0;
+  int     result_ready_percent = 100;
+  int     result_stall_per_mille = 0;
+  int     result_stall_max = 1;
+  int     result_stall_left = 0;
+  bit     result_force_low = 1'b0;
+  // result_ready stays low once this many beats have been taken, -1 never.
+  int     result_stop_at = -1;
+  bit     result_record = 1'b0;
+  bit     result_timing_check = 1'b0;
+  longint result_first_beat_cycle = 0;
+  longint result_beat4_cycle [$];
+
+  always @(posedge clk) begin
+    int slot;
+    int beats;
+    logic [127:0] expected;
+    if (result_valid && result_ready) begin
+      last_progress_cycle = cycle;
+      result_beat_count++;
+      if (result_plan.size() == 0) begin
+        report_error($sformatf("result beat %h with no run expecting one", result_data));
+      end else begin
+        slot = result_plan[0];
+        beats = RESULT_BEATS * atom_count[slot];
+        expected = result_mem[slot * RESULT_SLOT_BEATS + result_index];
+        result_beats_checked++;
+        if (result_data !== expected) begin
+          report_error($sformatf("result %0d beat %0d of case %s: expected %h, seen %h",
+                                 result_index / RESULT_BEATS, result_index % RESULT_BEATS,
+                                 case_name[slot], expected, result_data));
+        end
+        if (result_last !== (result_index == beats - 1)) begin
+          report_error($sformatf("result %0d beat %0d of case %s: result_last is %b",
+                                 result_index / RESULT_BEATS, result_index % RESULT_BEATS,
+                                 case_name[slot], result_last));
+        end
+        if (result_index % RESULT_BEATS == 0) begin
+          result_first_beat_cycle = cycle;
+        end
+        if (result_index % RESULT_BEATS == RESULT_BEATS - 1) begin
+          if (result_timing_check && cycle - result_first_beat_cycle != RESULT_BEATS - 1) begin
+            report_error($sformatf("result %0d took %0d cycles with result_ready high, expected 5",
+                                   result_index / RESULT_BEATS, cycle - result_first_beat_cycle + 1));
+          end
+          if (result_record) begin
+            result_beat4_cycle.push_back(cycle);
+          end
+        end
+        if (result_index == beats - 1) begin
+          result_index = 0;
+          void'(result_plan.pop_front());
+          result_runs_done++;
+        end else begin
+          result_index++;
+        end
+      end
+    end
+
+    if (result_force_low || (result_stop_at >= 0 && result_beat_count >= result_stop_at)) begin
+      result_ready <= 1'b0;
+    end else if (result_stall_left > 0) begin
+      result_stall_left--;
+      result_ready <= 1'b0;
+    end else if (result_stall_per_mille > 0 && random_below(1000) < result_stall_per_mille) begin
+      result_stall_left = 1 + random_below(result_stall_max);
+      result_ready <= 1'b0;
+    end else begin
+      result_ready <= random_below(100) < result_ready_percent;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset and abort clean-up
+
+  // Beats may still cross for a few cycles after a reset or an abort, while
+  // the block has not seen it yet. After that the expectations of the run in
+  // flight are dropped and every output must stay low until the next run.
+  always @(posedge clk) begin
+    if (discard_countdown > 0) begin
+      discard_countdown--;
+      if (discard_countdown == 0) begin
+        gridout_plan.delete();
+        gridout_index = 0;
+        result_plan.delete();
+        result_index = 0;
+        atom_window_open = 1'b0;
+        grid_window_open = 1'b0;
+        grid_in_stream_index = 0;
+        core_quiet = 1'b1;
+        if (discard_senders) begin
+          atom_flush_request = 1'b1;
+          grid_in_flush_request = 1'b1;
+          atom_drainable = 0;
+          grid_in_drainable = 0;
+          discard_senders = 1'b0;
+        end else begin
+          atom_drainable = atom_queue.size();
+          grid_in_drainable = grid_in_queue.size();
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output protocol
+
+  logic         previous_grid_out_valid = 1'b0;
+  logic         previous_grid_out_ready = 1'b0;
+  logic [127:0] previous_grid_out_data = '0;
+  logic         previous_grid_out_last = 1'b0;
+  logic         previous_result_valid = 1'b0;
+  logic         previous_result_ready = 1'b0;
+  logic [127:0] previous_result_data = '0;
+  logic         previous_result_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (!withdraw_allowed) begin
+      if (previous_grid_out_valid && !previous_grid_out_ready
+          && (grid_out_valid !== 1'b1 || grid_out_data !== previous_grid_out_data
+              || grid_out_last !== previous_grid_out_last)) begin
+        report_error($sformatf("grid_out beat %0d changed or withdrawn before it was taken", gridout_index));
+      end
+      if (previous_result_valid && !previous_result_ready
+          && (result_valid !== 1'b1 || result_data !== previous_result_data
+              || result_last !== previous_result_last)) begin
+        report_error($sformatf("result beat %0d changed or withdrawn before it was taken", result_index));
+      end
+    end
+    previous_grid_out_valid = grid_out_valid;
+    previous_grid_out_ready = grid_out_ready;
+    previous_grid_out_data = grid_out_data;
+    previous_grid_out_last = grid_out_last;
+    previous_result_valid = result_valid;
+    previous_result_ready = result_ready;
+    previous_result_data = result_data;
+    previous_result_last = result_last;
+
+    if (x_check_enable) begin
+      if ($isunknown({atom_in_ready, grid_in_ready, result_valid, grid_out_valid})) begin
+        report_error($sformatf("X on a ready or valid output: atom_in_ready %b grid_in_ready %b result_valid %b grid_out_valid %b",
+                               atom_in_ready, grid_in_ready, result_valid, grid_out_valid));
+      end
+      if (result_valid === 1'b1 && $isunknown({result_last, result_data})) begin
+        report_error("X on result_data or result_last while result_valid is high");
+      end
+      if (grid_out_valid === 1'b1 && $isunknown({grid_out_last, grid_out_data})) begin
+        report_error("X on grid_out_data or grid_out_last while grid_out_valid is high");
+      end
+    end
+
+    // A ready output may rise to drain stale beats once rst_n is high.
+    if (core_quiet && discard_countdown == 0
+        && ((atom_in_ready !== 1'b0 && !(atom_drainable > 0 && rst_n))
+            || (grid_in_ready !== 1'b0 && !(grid_in_drainable > 0 && rst_n))
+            || result_valid !== 1'b0 || grid_out_valid !== 1'b0)) begin
+      report_error($sformatf("output active while the block must be quiet: atom_in_ready %b grid_in_ready %b result_valid %b grid_out_valid %b",
+                             atom_in_ready, grid_in_ready, result_valid, grid_out_valid));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // APB master
+
+  int      apb_settle = 0;
+  real     apb_access_time = 0.0;
+  int      apb_wait_limit = 8;
+
+  // Wait states are tolerated only right around an APB reset, while the
+  // registers may still be held by their synchroniser. A transfer may go
+  // unanswered only while apb_rst_n is low.
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      apb_settle <= 6;
+    end else if (apb_settle > 0) begin
+      apb_settle <= apb_settle - 1;
+    end
+    if (x_check_enable && apb_rst_n && $isunknown({apb_pready, apb_pslverr})) begin
+      report_error("X on apb_pready or apb_pslverr");
+    end
+  end
+
+  // The master drives a fixed delay after the rising edge and samples the
+  // slave on the falling edge before it. Nonblocking drives from a waiting
+  // task can reach the design on the same edge in Verilator.
+  localparam real APB_DRIVE_DELAY = 1.0;
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output bit slave_error, output bit responded,
+                              output bit reset_seen);
+    string kind;
+    logic ready;
+    bit settling;
+    kind = write ? "write" : "read";
+    @(posedge apb_clk);
+    #(APB_DRIVE_DELAY);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? write_data : random32();
+    reset_seen = !apb_rst_n;
+    settling = apb_settle > 0;
+    @(posedge apb_clk);
+    #(APB_DRIVE_DELAY);
+    apb_penable = 1'b1;
+    reset_seen |= !apb_rst_n;
+    settling |= apb_settle > 0;
+    responded = 1'b0;
+    slave_error = 1'b0;
+    read_data = '0;
+    for (int waited = 0; waited < apb_wait_limit && !responded; waited++) begin
+      @(negedge apb_clk);
+      reset_seen |= !apb_rst_n;
+      settling |= apb_settle > 0;
+      ready = apb_pready;
+      read_data = apb_prdata;
+      slave_error = apb_pslverr;
+      @(posedge apb_clk);
+      if (ready === 1'b1) begin
+        responded = 1'b1;
+        apb_access_time = $realtime;
+        last_progress_cycle = cycle;
+      end else if (waited == 0 && !reset_seen && !settling) begin
+        report_error($sformatf("apb_pready low in the access phase of %s 0x%03h", kind, address));
+      end
+    end
+    #(APB_DRIVE_DELAY);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    if (!responded) begin
+      read_data = '0;
+      slave_error = 1'b0;
+      if (!reset_seen) begin
+        report_error($sformatf("no apb_pready for %s 0x%03h", kind, address));
+      end
+    end
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit slave_error;
+    bit responded;
+    bit reset_seen;
+    apb_transfer(1'b1, address, data, unused, slave_error, responded, reset_seen);
+    if (responded && slave_error) begin
+      report_error($sformatf("apb_pslverr on write of %h to 0x%03h", data, address));
+    end
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    bit slave_error;
+    bit responded;
+    bit reset_seen;
+    apb_transfer(1'b0, address, '0, data, slave_error, responded, reset_seen);
+    if (responded && slave_error) begin
+      report_error($sformatf("apb_pslverr on read of 0x%03h", address));
+    end
+    if (responded && $isunknown(data)) begin
+      report_error($sformatf("X in apb_prdata on read of 0x%03h", address));
+    end
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value !== expected) begin
+      report_error($sformatf("%s: register 0x%03h reads %h, expected %h", what, address, value, expected));
+    end
+  endtask
+
+  task automatic write_config(int slot);
+    for (int word = 0; word < CONFIG_WORDS; word++) begin
+      apb_write(CONFIG_ADDRESS[word], config_word(slot, word));
+    end
+  endtask
+
+  task automatic check_config(int slot, string what);
+    for (int word = 0; word < CONFIG_WORDS; word++) begin
+      expect_register(CONFIG_ADDRESS[word], config_word(slot, word), what);
+    end
+  endtask
+
+  task automatic check_reset_values(string what);
+    for (int word = 0; word < CONFIG_WORDS; word++) begin
+      expect_register(CONFIG_ADDRESS[word], (word == 9) ? ATOM_COUNT_RESET : 0, what);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // STATUS
+
+  task automatic read_status(output logic [31:0] status);
+    apb_read(ADDR_STATUS, status);
+    if (status[31:9] != 0 || status[2:0] > STATE_GATHER) begin
+      report_error($sformatf("STATUS reads %h, outside its fields", status));
+    end
+  endtask
+
+  function automatic string status_text(logic [31:0] status);
+    string text;
+    text = state_name(status[2:0]);
+    if (status[STATUS_PENDING]) begin
+      text = {text, " PENDING"};
+    end
+    if (status[STATUS_DONE]) begin
+      text = {text, " DONE"};
+    end
+    if (status[STATUS_FAILED]) begin
+      text = {text, " FAILED"};
+    end
+    if (status[STATUS_ATOM_FRAMING]) begin
+      text = {text, " ATOM_FRAMING"};
+    end
+    if (status[STATUS_GRID_FRAMING]) begin
+      text = {text, " GRID_FRAMING"};
+    end
+    if (status[STATUS_ABORTED]) begin
+      text = {text, " ABORTED"};
+    end
+    return text;
+  endfunction
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      0:       return "core";
+      1:       return "APB";
+      default: return "core and APB";
+    endcase
+  endfunction
+
+  // A step of a run in progress, read well inside that step. The copy may be
+  // a few apb_clk cycles old, so one late read is allowed.
+  task automatic expect_state(logic [2:0] state, string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[2:0] != state) begin
+      repeat (4) @(posedge apb_clk);
+      read_status(status);
+    end
+    if (status[2:0] != state || (status & (STATUS_FLAGS | 32'h8)) != 0) begin
+      report_error($sformatf("%s: STATUS reads %s, expected %s with no flags",
+                             what, status_text(status), state_name(state)));
+    end
+  endtask
+
+  // Poll until the block is in IDLE with no command pending, then check the
+  // flags on one further read.
+  task automatic wait_idle(output logic [31:0] status, input string what);
+    int polls;
+    polls = 0;
+    read_status(status);
+    while (status[2:0] != STATE_IDLE || status[STATUS_PENDING]) begin
+      polls++;
+      if (polls > 100) begin
+        bench_abort($sformatf("%s: block not back in IDLE, STATUS reads %s", what, status_text(status)));
+      end
+      read_status(status);
+    end
+    read_status(status);
+    if (status[2:0] != STATE_IDLE || status[STATUS_PENDING]) begin
+      report_error($sformatf("%s: STATUS left IDLE again: %s", what, status_text(status)));
+    end
+  endtask
+
+  task automatic wait_run_end(run_end_t kind, string what);
+    logic [31:0] status;
+    wait_idle(status, what);
+    if ((status & STATUS_FLAGS) != expected_flags(kind)) begin
+      report_error($sformatf("%s: STATUS reads %s, expected %s", what, status_text(status),
+                             status_text(expected_flags(kind) | STATE_IDLE)));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  task automatic prepare_run(int slot, bit push_stream);
+    if (push_stream) begin
+      push_atoms(slot, 2 * atom_count[slot], 2 * atom_count[slot] - 1);
+    end
+    gridout_plan.push_back(slot);
+    result_plan.push_back(slot);
+    withdraw_allowed = 1'b0;
+    core_quiet = 1'b0;
+    atom_window_open = 1'b1;
+  endtask
+
+  task automatic start_run(int slot, bit push_stream = 1'b1);
+    prepare_run(slot, push_stream);
+    apb_write(ADDR_CTRL, CTRL_RUN);
+  endtask
+
+  function automatic int run_limit(int slot);
+    return 40000 + 400 * atom_count[slot];
+  endfunction
+
+  task automatic wait_results(int slot, string what);
+    `WAIT_FOR(result_plan.size() == 0 && gridout_plan.size() == 0, run_limit(slot), {what, ": last result"})
+  endtask
+
+  task automatic run_case(int slot, string what);
+    start_run(slot);
+    wait_results(slot, what);
+    wait_run_end(END_DONE, what);
+    runs_checked++;
+  endtask
+
+  // Expectations of a run that ended early
+  task automatic drop_expectations();
+    gridout_plan.delete();
+    gridout_index = 0;
+    result_plan.delete();
+    result_index = 0;
+  endtask
+
+  task automatic steady_streams();
+    atom_gap_percent = 0;
+    grid_in_gap_percent = 0;
+    gridout_ready_percent = 100;
+    gridout_stall_per_mille = 0;
+    gridout_force_low = 1'b0;
+    result_ready_percent = 100;
+    result_stall_per_mille = 0;
+    result_force_low = 1'b0;
+    fft_auto = 1'b1;
+    fft_latency = 20;
+  endtask
+
+  task automatic random_streams();
+    atom_gap_percent = 10 + random_below(40);
+    grid_in_gap_percent = 10 + random_below(40);
+    gridout_ready_percent = 30 + random_below(60);
+    gridout_stall_per_mille = 2 + random_below(4);
+    gridout_stall_max = 300;
+    result_ready_percent = 30 + random_below(60);
+    result_stall_per_mille = 5 + random_below(10);
+    result_stall_max = 400;
+    fft_latency = 1 + random_below(300);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    withdraw_allowed = 1'b1;
+    discard_countdown = 8;
+  endtask
+
+  task automatic abort_run();
+    withdraw_allowed = 1'b1;
+    apb_write(ADDR_CTRL, CTRL_ABORT);
+    discard_senders = 1'b1;
+    discard_countdown = 40;
+  endtask
+
+  // Both domains from power-up or from any state, neighbours included
+  task automatic full_reset();
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    withdraw_allowed = 1'b1;
+    discard_senders = 1'b1;
+    discard_countdown = 8;
+    atom_drainable = 0;
+    grid_in_drainable = 0;
+    #(100.0 + random_ns(10.0));
+    apb_rst_n = 1'b1;
+    #(random_ns(10.0));
+    rst_n = 1'b1;
+    `WAIT_FOR(discard_countdown == 0, 100, "reset clean-up")
+    repeat (4) @(posedge clk);
+    x_check_enable = 1'b1;
+  endtask
+
+  task automatic apb_reset_pulse(real length_ns);
+    #(random_ns(10.0));
+    apb_rst_n = 1'b0;
+    #(length_ns);
+    apb_rst_n = 1'b1;
+  endtask
+
+  // STATUS right after a reset of either domain: flags clear, no command
+  task automatic check_status_after_reset(logic [31:0] status, string what, bit idle_only);
+    if ((status & (STATUS_FLAGS | 32'h8)) != 0
+        || (status[2:0] != STATE_IDLE && (idle_only || status[2:0] != STATE_CLEAR))) begin
+      report_error($sformatf("%s: STATUS reads %s after a reset", what, status_text(status)));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: full workload at full rate
+
+  task automatic test_workload();
+    logic [31:0] status;
+    int count;
+    real spread;
+    real gather;
+    real idle_start;
+    int grid_in_start;
+
+    count = atom_count[0];
+    write_config(0);
+    check_config(0, "configuration read back");
+
+    fft_latency = 400;
+    atom_record = 1'b1;
+    result_record = 1'b1;
+    result_timing_check = 1'b1;
+    grid_in_start = grid_in_transfer_count;
+    start_run(0);
+
+    // STATUS in each step
+    `WAIT_FOR(atom_transfer_count >= count, run_limit(0), "the middle of SPREAD")
+    expect_state(STATE_SPREAD, "during SPREAD");
+    `WAIT_FOR(gridout_index >= 400, run_limit(0), "the middle of UNLOAD")
+    expect_state(STATE_UNLOAD, "during UNLOAD");
+    `WAIT_FOR(gridout_grids_done >= 1, run_limit(0), "the end of UNLOAD")
+    repeat (150) @(posedge clk);
+    expect_state(STATE_WAIT, "during WAIT");
+    `WAIT_FOR(grid_in_transfer_count >= grid_in_start + 300, run_limit(0), "the middle of LOAD")
+    expect_state(STATE_LOAD, "during LOAD");
+    `WAIT_FOR(result_beat_count >= RESULT_BEATS * count / 2, run_limit(0), "the middle of GATHER")
+    expect_state(STATE_GATHER, "during GATHER");
+
+    wait_results(0, "workload");
+    wait_run_end(END_DONE, "workload");
+    runs_checked++;
+
+    // grid and result rates
+    if (gridout_last_cycle - gridout_first_cycle + 1 != GRID_BEATS) begin
+      report_error($sformatf("UNLOAD took %0d cycles with grid_out_ready high, expected 1024",
+                             gridout_last_cycle - gridout_first_cycle + 1));
+    end
+    if (grid_in_last_cycle - grid_in_first_cycle + 1 != GRID_BEATS) begin
+      report_error($sformatf("LOAD took %0d cycles with grid_in_valid high, expected 1024",
+                             grid_in_last_cycle - grid_in_first_cycle + 1));
+    end
+
+    // throughput between the 64th and the 448th atom
+    if (count < 448 || atom_transfer_cycle.size() < 2 * count || result_beat4_cycle.size() < count) begin
+      report_error($sformatf("workload case has %0d atoms, the figures need 448 or more", count));
+    end else begin
+      spread = real'(atom_transfer_cycle[2 * 447 + 1] - atom_transfer_cycle[2 * 63 + 1]) / 384.0;
+      gather = real'(result_beat4_cycle[447] - result_beat4_cycle[63]) / 384.0;
+      $display("FIGURE spread_cycles_per_atom %0.3f", spread);
+      $display("FIGURE gather_cycles_per_atom %0.3f", gather);
+      $display("FIGURE bench_spread_cycles_per_atom %0.3f", spread);
+      $display("FIGURE bench_gather_cycles_per_atom %0.3f", gather);
+      $display("FIGURE load_start_ns %0.3f", atom_transfer_time[2 * 63 + 1]);
+      $display("FIGURE load_end_ns %0.3f", atom_transfer_time[2 * 447 + 1]);
+    end
+
+    // idle window with the clock running
+    core_quiet = 1'b1;
+    idle_start = $realtime;
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    repeat (2100) @(posedge clk);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+    read_status(status);
+    if (status[2:0] != STATE_IDLE || (status & STATUS_FLAGS) != expected_flags(END_DONE)) begin
+      report_error($sformatf("after the idle window STATUS reads %s", status_text(status)));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: backpressure on every stream
+
+  task automatic test_backpressure();
+    int count;
+
+    // random gaps and stalls everywhere
+    write_config(0);
+    random_streams();
+    run_case(0, "random backpressure");
+    random_streams();
+    run_case(0, "random backpressure, second run");
+
+    // long stalls of the two output streams
+    steady_streams();
+    write_config(1);
+    count = atom_count[1];
+    start_run(1);
+    `WAIT_FOR(gridout_index >= 517, run_limit(1), "the middle of UNLOAD")
+    gridout_force_low = 1'b1;
+    repeat (520) @(posedge clk);
+    if (grid_out_valid !== 1'b1) begin
+      report_error("grid_out_valid low after a 520-cycle stall of grid_out_ready");
+    end
+    gridout_force_low = 1'b0;
+    `WAIT_FOR(result_index >= RESULT_BEATS * (count / 4) + 2, run_limit(1), "the middle of GATHER")
+    result_force_low = 1'b1;
+    repeat (800) @(posedge clk);
+    if (result_valid !== 1'b1) begin
+      report_error("result_valid low after an 800-cycle stall of result_ready");
+    end
+    result_force_low = 1'b0;
+    wait_results(1, "result stall");
+    wait_run_end(END_DONE, "result stall");
+    runs_checked++;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: registers and the smallest run
+
+  task automatic apb_expect_error(bit write, logic [11:0] address, logic [31:0] data, string what);
+    logic [31:0] value;
+    bit slave_error;
+    bit responded;
+    bit reset_seen;
+    apb_transfer(write, address, data, value, slave_error, responded, reset_seen);
+    if (!slave_error) begin
+      report_error($sformatf("%s: no apb_pslverr", what));
+    end
+    if (!write && value !== 32'h0) begin
+      report_error($sformatf("%s: reads %h, expected zero", what, value));
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [11:0] unmapped [8] = '{12'h00C, 12'h028, 12'h02C, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
+    logic [31:0] values [CONFIG_WORDS];
+    logic [31:0] status;
+
+    // reset values
+    check_reset_values("reset value");
+    expect_register(ADDR_CTRL, 32'h0, "CTRL read");
+    read_status(status);
+    check_status_after_reset(status, "STATUS after power-up", 1'b1);
+
+    // every configuration register holds what was written
+    for (int word = 0; word < CONFIG_WORDS; word++) begin
+      values[word] = (word == 9) ? 1 + random_below(MAX_ATOMS) : random32();
+      apb_write(CONFIG_ADDRESS[word], values[word]);
+    end
+    for (int word = 0; word < CONFIG_WORDS; word++) begin
+      expect_register(CONFIG_ADDRESS[word], values[word], "write and read back");
+    end
+
+    // atom count limits
+    apb_write(ADDR_ATOM_COUNT, 1);
+    expect_register(ADDR_ATOM_COUNT, 1, "ATOM_COUNT 1");
+    apb_write(ADDR_ATOM_COUNT, 512);
+    expect_register(ADDR_ATOM_COUNT, 512, "ATOM_COUNT 512");
+    apb_expect_error(1'b1, ADDR_ATOM_COUNT, 0, "ATOM_COUNT 0");
+    expect_register(ADDR_ATOM_COUNT, 512, "ATOM_COUNT after refused 0");
+    apb_write(ADDR_ATOM_COUNT, 37);
+    apb_expect_error(1'b1, ADDR_ATOM_COUNT, 513, "ATOM_COUNT 513");
+    expect_register(ADDR_ATOM_COUNT, 37, "ATOM_COUNT after refused 513");
+    apb_expect_error(1'b1, ADDR_ATOM_COUNT, 1023, "ATOM_COUNT 1023");
+    expect_register(ADDR_ATOM_COUNT, 37, "ATOM_COUNT after refused 1023");
+    values[9] = 37;
+
+    // unmapped addresses
+    foreach (unmapped[index]) begin
+      apb_expect_error(1'b0, unmapped[index], 0, $sformatf("read of unmapped 0x%03h", unmapped[index]));
+      apb_expect_error(1'b1, unmapped[index], random32(), $sformatf("write to unmapped 0x%03h", unmapped[index]));
+    end
+    for (int word = 0; word < CONFIG_WORDS; word++) begin
+      expect_register(CONFIG_ADDRESS[word], values[word], "after writes to unmapped addresses");
+    end
+    expect_register(ADDR_CTRL, 32'h0, "CTRL read");
+    read_status(status);
+    check_status_after_reset(status, "STATUS after register writes", 1'b1);
+
+    // a run of one atom
+    write_config(0);
+    run_case(0, "one atom");
+    check_config(0, "configuration after a run");
+    apb_write(ADDR_ATOM_COUNT, 512);
+    expect_register(ADDR_ATOM_COUNT, 512, "ATOM_COUNT 512 after a run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: plain runs of two cases
+
+  task automatic test_cases();
+    write_config(0);
+    run_case(0, case_name[0]);
+    write_config(1);
+    random_streams();
+    run_case(1, case_name[1]);
+    steady_streams();
+    write_config(0);
+    run_case(0, {case_name[0], " again"});
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: configuration writes and APB resets during a run
+
+  task automatic test_config_change();
+    logic [31:0] status;
+    int count;
+    int atoms_start;
+    int grids_start;
+    int results_start;
+    int polls;
+    bit differ;
+
+    differ = 1'b0;
+    for (int word = 0; word < CONFIG_WORDS; word++) begin
+      differ |= config_word(0, word) != config_word(1, word);
+    end
+    if (!differ) begin
+      report_error("the two cases of this test have the same configuration");
+    end
+
+    count = atom_count[0];
+    fft_latency = 1500;
+    write_config(0);
+    atoms_start = atom_transfer_count;
+    grids_start = gridout_grids_done;
+    start_run(0);
+
+    // new values and an APB reset while spreading
+    `WAIT_FOR(atom_transfer_count >= atoms_start + 4, run_limit(0), "the start of SPREAD")
+    write_config(1);
+    apb_reset_pulse(60.0);
+    check_reset_values("registers after an APB reset in SPREAD");
+    write_config(1);
+
+    // held across SPREAD to UNLOAD
+    `WAIT_FOR(atom_queue.size() <= 2, run_limit(0), "the last atom")
+    apb_rst_n = 1'b0;
+    `WAIT_FOR(gridout_index >= 1 || gridout_grids_done > grids_start, run_limit(0), "the first grid beat")
+    repeat (20) @(posedge clk);
+    apb_rst_n = 1'b1;
+    write_config(1);
+
+    // held across UNLOAD to WAIT
+    `WAIT_FOR(gridout_index >= 1000 || gridout_grids_done > grids_start, run_limit(0), "the end of UNLOAD")
+    apb_rst_n = 1'b0;
+    `WAIT_FOR(gridout_grids_done > grids_start, run_limit(0), "the last grid beat")
+    repeat (60) @(posedge clk);
+    apb_rst_n = 1'b1;
+    write_config(1);
+
+    // held across WAIT to LOAD
+    if (grid_in_stream_index != 0) begin
+      report_error("LOAD started before the potential was offered");
+    end
+    #(random_ns(10.0));
+    apb_rst_n = 1'b0;
+    `WAIT_FOR(grid_in_stream_index >= 20, run_limit(0), "the start of LOAD")
+    apb_rst_n = 1'b1;
+    write_config(1);
+
+    // held across LOAD to GATHER
+    `WAIT_FOR(grid_in_stream_index >= 1000 || result_index > 0, run_limit(0), "the end of LOAD")
+    apb_rst_n = 1'b0;
+    `WAIT_FOR(result_index >= 1 || result_plan.size() == 0, run_limit(0), "the first result")
+    repeat (20) @(posedge clk);
+    apb_rst_n = 1'b1;
+
+    // held across GATHER, CLEAR and IDLE
+    `WAIT_FOR(result_index >= RESULT_BEATS * count - 3 || result_plan.size() == 0, run_limit(0), "the last result")
+    apb_rst_n = 1'b0;
+    `WAIT_FOR(result_plan.size() == 0, run_limit(0), "the end of the run")
+    repeat (400) @(posedge clk);
+    #(random_ns(10.0));
+    apb_rst_n = 1'b1;
+    runs_checked++;
+
+    // The run ended while the APB side was in reset, so DONE may read either
+    // way. Only the state and the other flags are checked here.
+    wait_idle(status, "run ended during an APB reset");
+    if ((status & (STATUS_FLAGS & ~(32'h1 << STATUS_DONE))) != 0) begin
+      report_error($sformatf("run ended during an APB reset: STATUS reads %s", status_text(status)));
+    end
+    check_reset_values("registers after the last APB reset");
+
+    // the new values take effect in the next run
+    write_config(1);
+    check_config(1, "new configuration");
+    grids_start = gridout_grids_done;
+    start_run(1);
+
+    // a run command while running stays pending, a second one is ignored
+    `WAIT_FOR(gridout_index >= 100 || gridout_grids_done > grids_start, run_limit(1), "UNLOAD of the second run")
+    write_config(0);
+    prepare_run(0, 1'b1);
+    apb_write(ADDR_CTRL, CTRL_RUN);
+    polls = 0;
+    read_status(status);
+    while (!status[STATUS_PENDING] && polls < 4) begin
+      read_status(status);
+      polls++;
+    end
+    if (!status[STATUS_PENDING]) begin
+      report_error($sformatf("run command during a run: STATUS reads %s, expected PENDING", status_text(status)));
+    end
+    apb_write(ADDR_CTRL, CTRL_RUN);
+    wait_results(1, "second and third runs");
+    wait_run_end(END_DONE, "pending run");
+    runs_checked += 2;
+
+    // nothing more starts
+    core_quiet = 1'b1;
+    push_atoms(0, 2, 1);
+    repeat (400) @(posedge clk);
+    if (atom_queue.size() != 2) begin
+      report_error("a run started from a run command given while one was pending");
+    end
+    read_status(status);
+    if (status[2:0] != STATE_IDLE || (status & (STATUS_FLAGS | 32'h8)) != expected_flags(END_DONE)) begin
+      report_error($sformatf("after the pending run STATUS reads %s", status_text(status)));
+    end
+    flush_atoms();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: core reset in the middle of traffic, neighbours not reset
+
+  int lost_run_commands = 0;
+  int drained_streams = 0;
+
+  // A run that either completes or fails, seen from the result stream and
+  // STATUS. DONE and FAILED are cleared at the run start, so a failed end is
+  // not mistaken for the previous run's.
+  task automatic wait_outcome(int slot, string what, output run_end_t outcome);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    forever begin
+      if (result_plan.size() == 0 && gridout_plan.size() == 0) begin
+        wait_run_end(END_DONE, what);
+        outcome = END_DONE;
+        return;
+      end
+      read_status(status);
+      if (status[2:0] == STATE_IDLE && !status[STATUS_PENDING] && status[STATUS_FAILED]) begin
+        read_status(status);
+        if (status[STATUS_ABORTED]) begin
+          outcome = END_ABORTED;
+        end else if (status[STATUS_GRID_FRAMING]) begin
+          outcome = END_GRID_FRAMING;
+        end else begin
+          outcome = END_ATOM_FRAMING;
+        end
+        if ((status & STATUS_FLAGS) != expected_flags(outcome)) begin
+          report_error($sformatf("%s: STATUS reads %s", what, status_text(status)));
+        end
+        return;
+      end
+      repeat (64) @(posedge clk);
+      waited += 96;
+      if (waited > run_limit(slot)) begin
+        bench_abort($sformatf("%s: run neither completed nor failed, STATUS reads %s", what, status_text(status)));
+      end
+    end
+  endtask
+
+  function automatic void check_end(run_end_t seen, run_end_t expected, string what);
+    if (seen != expected) begin
+      report_error($sformatf("%s: run ended with %s, expected %s", what,
+                             status_text(expected_flags(seen) | STATE_IDLE),
+                             status_text(expected_flags(expected) | STATE_IDLE)));
+    end
+  endfunction
+
+  task automatic core_reset_scenario(int scenario);
+    logic [31:0] status;
+    int count;
+    int atoms_start;
+    int stale_atoms;
+    int stale_potential;
+    int taken_at_release;
+    longint release_cycle;
+    bit run_first;
+    bit taken;
+    int polls;
+    int target;
+    run_end_t outcome;
+    string what;
+
+    count = atom_count[0];
+    atoms_start = atom_transfer_count;
+    if (scenario == 8) begin
+      gridout_ready_percent = 50;
+      gridout_stall_per_mille = 5;
+      gridout_stall_max = 40;
+    end
+    start_run(0);
+
+    // Reset point. At a beat position the stream pauses right after that
+    // beat, so that the block is reset while waiting for the next one.
+    case (scenario)
+      0: begin
+        what = "after beat 0 of atom 5";
+        atom_stop_at = atoms_start + 11;
+        `WAIT_FOR(atom_transfer_count >= atom_stop_at, run_limit(0), what)
+        repeat (1 + random_below(8)) @(posedge clk);
+      end
+      1: begin
+        what = "after beat 1 of atom 7";
+        atom_stop_at = atoms_start + 16;
+        `WAIT_FOR(atom_transfer_count >= atom_stop_at, run_limit(0), what)
+        repeat (1 + random_below(8)) @(posedge clk);
+      end
+      2, 3, 4, 5, 6: begin
+        what = $sformatf("after beat %0d of result 2", scenario - 2);
+        result_stop_at = result_beat_count + 2 * RESULT_BEATS + scenario - 1;
+        `WAIT_FOR(result_beat_count >= result_stop_at, run_limit(0), what)
+        repeat (1 + random_below(8)) @(posedge clk);
+      end
+      7, 8: begin
+        target = 10 + random_below(1000);
+        what = $sformatf("in UNLOAD after grid beat %0d", target);
+        `WAIT_FOR(gridout_index >= target, run_limit(0), what)
+      end
+      default: begin
+        target = 10 + random_below(1000);
+        what = $sformatf("in LOAD after potential beat %0d", target);
+        `WAIT_FOR(grid_in_stream_index >= target, run_limit(0), what)
+      end
+    endcase
+    what = $sformatf("core reset %s", what);
+    #(random_ns(period_ns));
+    core_reset_assert();
+    #(40.0 + random_ns(40.0));
+
+    // The neighbours carry on. The next run's atoms queue up behind whatever
+    // the atom sender still holds, so a beat is on offer from the first cycle.
+    steady_streams();
+    atom_stop_at = -1;
+    result_stop_at = -1;
+    stale_atoms = atom_queue.size();
+    stale_potential = grid_in_queue.size();
+    push_atoms(0, 2 * count, 2 * count - 1);
+    taken_at_release = atom_transfer_count + atom_drainable;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+
+    // an APB access in the first apb_clk cycle
+    run_first = scenario % 2 == 1;
+    if (run_first) begin
+      prepare_run(0, 1'b0);
+      apb_write(ADDR_CTRL, CTRL_RUN);
+    end else begin
+      read_status(status);
+      check_status_after_reset(status, what, 1'b0);
+    end
+
+    // nothing is taken while the grid clears
+    `WAIT_FOR(cycle >= release_cycle + CLEAR_CYCLES, 1000, "the end of CLEAR")
+    if (atom_transfer_count + atom_drainable != taken_at_release) begin
+      report_error($sformatf("%s: atom beat of the next run taken within %0d cycles after the reset ended",
+                             what, cycle - release_cycle));
+    end
+    if (!run_first) begin
+      wait_idle(status, what);
+      check_status_after_reset(status, what, 1'b1);
+      prepare_run(0, 1'b0);
+      apb_write(ADDR_CTRL, CTRL_RUN);
+    end else begin
+      // A command written while the APB side still sees the core reset may be
+      // cleared by it. It must then read as not pending, never stuck.
+      repeat (200) @(posedge clk);
+      polls = 0;
+      taken = 1'b0;
+      while (!taken && polls < 20) begin
+        read_status(status);
+        taken = status[2:0] != STATE_IDLE || (status & STATUS_FLAGS) != 0
+                || atom_transfer_count + atom_drainable != taken_at_release;
+        if (!taken && !status[STATUS_PENDING]) begin
+          lost_run_commands++;
+          note($sformatf("%s: run command in the first APB cycle after the reset was dropped", what));
+          apb_write(ADDR_CTRL, CTRL_RUN);
+          taken = 1'b1;
+        end
+        polls++;
+      end
+      if (!taken) begin
+        report_error($sformatf("%s: run command pending but never taken, STATUS %s", what, status_text(status)));
+      end
+    end
+
+    // A stale stream is either caught by framing in this run or drained,
+    // and then this run is correct.
+    if (stale_atoms > 0 || stale_potential > 0) begin
+      wait_outcome(0, what, outcome);
+      if (outcome == END_DONE) begin
+        drained_streams++;
+        note($sformatf("%s: stale stream drained, next run completed", what));
+        runs_checked++;
+      end else if (stale_atoms > 0) begin
+        check_end(outcome, END_ATOM_FRAMING, {what, ", stale atoms"});
+        if (atom_queue.size() != 2 * count) begin
+          report_error($sformatf("%s: %0d beats of the next stream taken after the stale last",
+                                 what, 2 * count - atom_queue.size()));
+        end
+        drop_expectations();
+        run_case_queued(0, {what, ", run after the framing error"});
+      end else begin
+        check_end(outcome, END_GRID_FRAMING, {what, ", stale potential"});
+        drop_expectations();
+        run_case(0, {what, ", run after the framing error"});
+      end
+    end else begin
+      wait_results(0, what);
+      wait_run_end(END_DONE, {what, ", next run"});
+      runs_checked++;
+    end
+  endtask
+
+  task automatic run_case_queued(int slot, string what);
+    start_run(slot, 1'b0);
+    wait_results(slot, what);
+    wait_run_end(END_DONE, what);
+    runs_checked++;
+  endtask
+
+  task automatic test_core_reset();
+    write_config(0);
+    for (int scenario = 0; scenario < 11; scenario++) begin
+      core_reset_scenario(scenario);
+    end
+    if (lost_run_commands != 0) begin
+      note($sformatf("%0d run commands given right after a core reset were dropped and given again",
+                     lost_run_commands));
+    end
+    if (drained_streams != 0) begin
+      note($sformatf("%0d stale streams were drained after a core reset instead of failing the next run",
+                     drained_streams));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: APB reset in the middle of traffic
+
+  task automatic apb_reset_and_check(int step);
+    logic [31:0] value;
+    logic [31:0] status;
+    apb_reset_pulse(30.0 + random_ns(60.0));
+    case (step % 3)
+      0: begin
+        apb_read(ADDR_ATOM_COUNT, value);
+        if (value !== ATOM_COUNT_RESET) begin
+          report_error($sformatf("first read after an APB reset: ATOM_COUNT reads %h", value));
+        end
+      end
+      1: begin
+        value = random32();
+        apb_write(ADDR_BOX_R12, value);
+        expect_register(ADDR_BOX_R12, value, "first write after an APB reset");
+        apb_write(ADDR_BOX_R12, 0);
+      end
+      default: begin
+        read_status(status);
+        if ((status & (STATUS_FLAGS | 32'h8)) != 0) begin
+          report_error($sformatf("first read after an APB reset: STATUS reads %s", status_text(status)));
+        end
+      end
+    endcase
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] status;
+    int count;
+    int atoms_start;
+    int grids_start;
+
+    count = atom_count[0];
+    fft_latency = 800;
+    write_config(0);
+    atoms_start = atom_transfer_count;
+    grids_start = gridout_grids_done;
+    start_run(0);
+
+    // one reset in each step
+    `WAIT_FOR(atom_transfer_count >= atoms_start + 2 + random_below(2 * count - 4), run_limit(0), "SPREAD")
+    apb_reset_and_check(0);
+    `WAIT_FOR(gridout_index >= 10 + random_below(900), run_limit(0), "UNLOAD")
+    apb_reset_and_check(1);
+    `WAIT_FOR(gridout_grids_done > grids_start, run_limit(0), "WAIT")
+    repeat (50 + random_below(200)) @(posedge clk);
+    apb_reset_and_check(2);
+    expect_state(STATE_WAIT, "WAIT after an APB reset");
+    `WAIT_FOR(grid_in_stream_index >= 10 + random_below(900), run_limit(0), "LOAD")
+    apb_reset_and_check(3);
+    `WAIT_FOR(result_index >= 3 + random_below(RESULT_BEATS * count / 2), run_limit(0), "GATHER")
+    apb_reset_and_check(4);
+
+    // a pending command is cleared by an APB reset
+    apb_write(ADDR_CTRL, CTRL_RUN);
+    read_status(status);
+    if (!status[STATUS_PENDING]) begin
+      report_error($sformatf("run command during GATHER: STATUS reads %s, expected PENDING", status_text(status)));
+    end
+    apb_reset_and_check(5);
+    wait_results(0, "run with APB resets");
+    wait_run_end(END_DONE, "run with APB resets");
+    runs_checked++;
+
+    core_quiet = 1'b1;
+    push_atoms(0, 2, 1);
+    repeat (400) @(posedge clk);
+    if (atom_queue.size() != 2) begin
+      report_error("a run started from a command cleared by an APB reset");
+    end
+    read_status(status);
+    if (status[2:0] != STATE_IDLE || (status & (STATUS_FLAGS | 32'h8)) != expected_flags(END_DONE)) begin
+      report_error($sformatf("after the cleared command STATUS reads %s", status_text(status)));
+    end
+    atom_flush_request = 1'b1;
+    repeat (2) @(posedge clk);
+    check_reset_values("registers after APB resets");
+
+    // an APB reset clears the status flags
+    apb_reset_pulse(30.0);
+    read_status(status);
+    check_status_after_reset(status, "STATUS right after an APB reset in IDLE", 1'b0);
+    wait_idle(status, "APB reset in IDLE");
+    check_status_after_reset(status, "STATUS after an APB reset in IDLE", 1'b1);
+
+    write_config(0);
+    run_case(0, "run after APB resets");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: minimum resets from random states and across the clock crossings
+
+  // kind 0 core, 1 APB, 2 both
+  task automatic minimum_reset(int kind);
+    real apb_delay;
+    apb_delay = random_ns(10.0);
+    fork
+      begin
+        if (kind != 1) begin
+          core_reset_assert();
+          #(40.0);
+          rst_n = 1'b1;
+        end
+      end
+      begin
+        if (kind != 0) begin
+          #(apb_delay);
+          apb_rst_n = 1'b0;
+          #(30.0);
+          apb_rst_n = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  task automatic random_state_reset(int kind);
+    logic [31:0] status;
+    logic [31:0] values [CONFIG_WORDS];
+    int word;
+    string what;
+
+    what = $sformatf("minimum %s reset from a random state", reset_name(kind));
+    random_streams();
+    write_config(0);
+    for (int word = 0; word < CONFIG_WORDS; word++) begin
+      values[word] = config_word(0, word);
+    end
+    start_run(0);
+    repeat (100 + random_below(5000)) @(posedge clk);
+    for (int writes = random_below(4); writes > 0; writes--) begin
+      word = random_below(9);
+      values[word] = random32();
+      apb_write(CONFIG_ADDRESS[word], values[word]);
+    end
+    #(random_ns(10.0));
+    minimum_reset(kind);
+
+    if (kind == 1) begin
+      // the run goes on with its own configuration
+      check_reset_values(what);
+      wait_results(0, what);
+      wait_run_end(END_DONE, what);
+      runs_checked++;
+    end else begin
+      // neighbours reset too, so the next run starts clean
+      atom_flush_request = 1'b1;
+      grid_in_flush_request = 1'b1;
+      steady_streams();
+      repeat (CLEAR_CYCLES + 20) @(posedge clk);
+      wait_idle(status, what);
+      check_status_after_reset(status, what, 1'b1);
+      if (kind == 2) begin
+        check_reset_values(what);
+      end else begin
+        for (int index = 0; index < CONFIG_WORDS; index++) begin
+          expect_register(CONFIG_ADDRESS[index], values[index], {what, ", registers kept"});
+        end
+      end
+      write_config(0);
+      run_case(0, {what, ", next run"});
+    end
+    steady_streams();
+  endtask
+
+  // Sweep a reset over a CTRL.RUN write. A command written before the core
+  // reset began is discarded, one written well after it ended must run, and
+  // in between either is right. No atoms are offered, so a run that starts
+  // stays in SPREAD until it is aborted. After that a short atom stream is
+  // offered that no run may take.
+  task automatic run_command_sweep(int kind, real offset_ns);
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit slave_error;
+    bit responded;
+    bit reset_seen;
+    real write_time;
+    real reset_start;
+    real reset_end;
+    bit running;
+    bit must_not_run;
+    bit must_run;
+    int polls;
+    string what;
+
+    what = $sformatf("%s reset at %0.1f ns around a run command", reset_name(kind),
+                     offset_ns - 100.0);
+    flush_atoms();
+    gridout_force_low = 1'b1;
+    atom_window_open = 1'b0;
+    withdraw_allowed = 1'b1;
+    core_quiet = 1'b0;
+
+    fork
+      begin
+        #(100.0);
+        apb_transfer(1'b1, ADDR_CTRL, CTRL_RUN, unused, slave_error, responded, reset_seen);
+        write_time = (responded && !slave_error) ? apb_access_time : -1.0;
+      end
+      begin
+        #(offset_ns);
+        reset_start = $realtime;
+        minimum_reset(kind);
+        reset_end = $realtime;
+      end
+    join
+
+    // A run may start if the command came after the reset began.
+    if (kind != 1 && responded && write_time > reset_start) begin
+      discard_countdown = 0;
+      core_quiet = 1'b0;
+    end
+    repeat (CLEAR_CYCLES + 120) @(posedge clk);
+
+    read_status(status);
+    polls = 0;
+    while (status[2:0] == STATE_IDLE && status[STATUS_PENDING] && polls < 10) begin
+      read_status(status);
+      polls++;
+    end
+    if (status[STATUS_PENDING]) begin
+      report_error($sformatf("%s: command stuck, STATUS reads %s", what, status_text(status)));
+    end
+    running = status[2:0] != STATE_IDLE;
+    must_not_run = kind != 1 && write_time < reset_start;
+    must_run = responded && write_time > reset_end + 60.0;
+    if (running && must_not_run) begin
+      report_error($sformatf("%s: run started from a command discarded by the reset, STATUS %s", what, status_text(status)));
+    end
+    if (!running && must_run) begin
+      report_error($sformatf("%s: command written after the reset never ran, STATUS %s", what, status_text(status)));
+    end
+    if (!running && (status & (STATUS_FLAGS | 32'h8)) != 0) begin
+      report_error($sformatf("%s: STATUS reads %s after the reset", what, status_text(status)));
+    end
+
+    if (running) begin
+      abort_run();
+      `WAIT_FOR(discard_countdown == 0, 100, "abort clean-up")
+      wait_run_end(END_ABORTED, {what, ", aborted"});
+    end
+
+    // no run may start from here on
+    atom_window_open = 1'b0;
+    core_quiet = 1'b1;
+    discard_countdown = 0;
+    flush_atoms();
+    push_atoms(1, 2, 1);
+    repeat (200) @(posedge clk);
+    read_status(status);
+    if (status[2:0] != STATE_IDLE || status[STATUS_PENDING]) begin
+      report_error($sformatf("%s: spurious run, STATUS reads %s", what, status_text(status)));
+    end
+    flush_atoms();
+    gridout_force_low = 1'b0;
+  endtask
+
+  // Sweep a reset over a STATUS read taken with FAILED and ABORTED set.
+  task automatic status_read_sweep(int kind, real offset_ns);
+    logic [31:0] old_status;
+    logic [31:0] value;
+    logic [31:0] new_status;
+    bit slave_error;
+    bit responded;
+    bit reset_seen;
+    string what;
+
+    what = $sformatf("%s reset at %0.1f ns around a STATUS read", reset_name(kind), offset_ns - 40.0);
+    core_quiet = 1'b0;
+    withdraw_allowed = 1'b0;
+    apb_write(ADDR_CTRL, CTRL_RUN);
+    repeat (20) @(posedge clk);
+    abort_run();
+    wait_run_end(END_ABORTED, {what, ", setup"});
+    read_status(old_status);
+
+    fork
+      begin
+        #(40.0);
+        apb_transfer(1'b0, ADDR_STATUS, '0, value, slave_error, responded, reset_seen);
+      end
+      begin
+        #(offset_ns);
+        minimum_reset(kind);
+      end
+    join
+
+    // PENDING may flicker while the cleared command crosses back
+    value[STATUS_PENDING] = 1'b0;
+    if (responded && !slave_error && value !== old_status
+        && ((value & STATUS_FLAGS) != 0 || (value[2:0] != STATE_IDLE && value[2:0] != STATE_CLEAR))) begin
+      report_error($sformatf("%s: read returned %s, neither the old %s nor a reset state",
+                             what, status_text(value), status_text(old_status)));
+    end
+    repeat (CLEAR_CYCLES + 20) @(posedge clk);
+    wait_idle(new_status, what);
+    check_status_after_reset(new_status, what, 1'b1);
+  endtask
+
+  task automatic test_min_reset();
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      random_state_reset(iteration % 3);
+    end
+
+    write_config(1);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (real offset = 0.0; offset < 160.0; offset += 5.3) begin
+        if (kind != 0) begin
+          write_config(1);
+        end
+        run_command_sweep(kind, offset);
+      end
+    end
+
+    for (int kind = 0; kind < 2; kind++) begin
+      for (real offset = 20.0; offset < 90.0; offset += 6.1) begin
+        status_read_sweep(kind, offset);
+      end
+    end
+
+    write_config(0);
+    run_case(0, "run after the reset sweeps");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: framing errors
+
+  task automatic atom_framing(int last_beat, string what);
+    int count;
+    int atoms_start;
+    count = atom_count[0];
+    push_atoms(0, last_beat + 1, last_beat);
+    push_atoms(0, 2 * count, 2 * count - 1);
+    atoms_start = atom_transfer_count;
+    start_run(0, 1'b0);
+    `WAIT_FOR(atom_transfer_count >= atoms_start + last_beat + 1, run_limit(0), what)
+    wait_run_end(END_ATOM_FRAMING, what);
+    if (atom_queue.size() != 2 * count) begin
+      report_error($sformatf("%s: %0d beats of the malformed stream left, or %0d of the next stream taken",
+                             what, atom_queue.size() - 2 * count, 2 * count - atom_queue.size()));
+    end
+    drop_expectations();
+    run_case_queued(0, {what, ", next run"});
+  endtask
+
+  task automatic grid_framing(int last_beat, string what);
+    prepare_run(1, 1'b1);
+    fft_auto = 1'b0;
+    apb_write(ADDR_CTRL, CTRL_RUN);
+    `WAIT_FOR(gridout_plan.size() == 0, run_limit(1), {what, ": charge grid"})
+    push_potential(1, last_beat + 1, last_beat);
+    push_potential(1, GRID_BEATS, GRID_BEATS - 1);
+    `WAIT_FOR(grid_in_queue.size() <= GRID_BEATS, run_limit(1), what)
+    wait_run_end(END_GRID_FRAMING, what);
+    if (grid_in_queue.size() != GRID_BEATS) begin
+      report_error($sformatf("%s: %0d beats of the next potential stream taken", what, GRID_BEATS - grid_in_queue.size()));
+    end
+    drop_expectations();
+    run_case(1, {what, ", next run"});
+    fft_auto = 1'b1;
+  endtask
+
+  task automatic test_framing();
+    int count;
+    int atoms_start;
+    int resend_at;
+    count = atom_count[0];
+    write_config(0);
+
+    // atom stream
+    atom_framing(2 * 10 - 1, "atom_in_last early, on atom 9");
+    atom_framing(2 * (count + 4) - 1, "atom_in_last late, four atoms too many");
+    atom_framing(2 * 5, "atom_in_last on beat 0 of atom 5");
+
+    // potential stream
+    write_config(1);
+    grid_framing(999, "grid_in_last early, on beat 999");
+    grid_framing(1029, "grid_in_last late, on beat 1029");
+
+    // FFT unit reset alone in LOAD, sending again from beat 0
+    resend_at = 200 + random_below(600);
+    start_run(1);
+    `WAIT_FOR(grid_in_stream_index >= resend_at, run_limit(1), "LOAD")
+    grid_in_resend_slot = 1;
+    grid_in_resend_request = 1'b1;
+    `WAIT_FOR(grid_in_resend_request == 1'b0, 10, "the FFT unit reset")
+    `WAIT_FOR(grid_in_queue.size() == 0, run_limit(1), "the resent potential")
+    wait_run_end(END_GRID_FRAMING, $sformatf("FFT unit reset after beat %0d", resend_at));
+    drop_expectations();
+    run_case(1, "run after the FFT unit reset");
+
+    // block reset alone, atom sender carrying on
+    write_config(0);
+    atoms_start = atom_transfer_count;
+    start_run(0);
+    `WAIT_FOR(atom_transfer_count >= atoms_start + 2 * (count / 2) + 1, run_limit(0), "the middle of SPREAD")
+    #(random_ns(period_ns));
+    core_reset_assert();
+    #(40.0 + random_ns(20.0));
+    push_atoms(0, 2 * count, 2 * count - 1);
+    rst_n = 1'b1;
+    repeat (CLEAR_CYCLES + 20) @(posedge clk);
+    start_run(0, 1'b0);
+    `WAIT_FOR(atom_queue.size() <= 2 * count, run_limit(0), "the stale atoms")
+    wait_run_end(END_ATOM_FRAMING, "atom sender not reset with the block");
+    if (atom_queue.size() != 2 * count) begin
+      report_error($sformatf("atom sender not reset with the block: %0d beats of the next stream taken",
+                             2 * count - atom_queue.size()));
+    end
+    drop_expectations();
+    run_case_queued(0, "run after the stale atoms");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: CTRL.ABORT in each step
+
+  task automatic abort_in(logic [2:0] state);
+    logic [31:0] status;
+    int count;
+    int atoms_start;
+    int grid_in_start;
+    string what;
+
+    what = {"abort in ", state_name(state)};
+    count = atom_count[0];
+    atoms_start = atom_transfer_count;
+    grid_in_start = grid_in_transfer_count;
+    fft_latency = (state == STATE_WAIT) ? 3000 : 20;
+    start_run(0);
+    case (state)
+      STATE_SPREAD: begin
+        `WAIT_FOR(atom_transfer_count >= atoms_start + 9, run_limit(0), what)
+      end
+      STATE_UNLOAD: begin
+        `WAIT_FOR(gridout_index >= 300, run_limit(0), what)
+        gridout_force_low = 1'b1;
+        repeat (10) @(posedge clk);
+      end
+      STATE_WAIT: begin
+        `WAIT_FOR(gridout_plan.size() == 0, run_limit(0), what)
+        repeat (100) @(posedge clk);
+        expect_state(STATE_WAIT, what);
+      end
+      STATE_LOAD: begin
+        `WAIT_FOR(grid_in_transfer_count >= grid_in_start + 500, run_limit(0), what)
+      end
+      default: begin
+        `WAIT_FOR(result_index >= 3 * RESULT_BEATS, run_limit(0), what)
+        result_force_low = 1'b1;
+        repeat (20) @(posedge clk);
+      end
+    endcase
+
+    abort_run();
+    `WAIT_FOR(discard_countdown == 0, 100, "abort clean-up")
+    wait_run_end(END_ABORTED, what);
+    steady_streams();
+    run_case(0, {what, ", next run"});
+  endtask
+
+  task automatic test_abort();
+    logic [31:0] status;
+    write_config(0);
+
+    // nothing to abort
+    apb_write(ADDR_CTRL, CTRL_ABORT);
+    repeat (60) @(posedge clk);
+    read_status(status);
+    check_status_after_reset(status, "abort with no run", 1'b1);
+
+    abort_in(STATE_SPREAD);
+    abort_in(STATE_UNLOAD);
+    abort_in(STATE_WAIT);
+    abort_in(STATE_LOAD);
+    abort_in(STATE_GATHER);
+
+    apb_write(ADDR_CTRL, CTRL_ABORT);
+    repeat (60) @(posedge clk);
+    read_status(status);
+    if (status[2:0] != STATE_IDLE || (status & (STATUS_FLAGS | 32'h8)) != expected_flags(END_DONE)) begin
+      report_error($sformatf("abort in IDLE after a run: STATUS reads %s", status_text(status)));
+    end
+
+    // abort in CLEAR after a core reset
+    core_reset_assert();
+    #(45.0);
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+    apb_write(ADDR_CTRL, CTRL_ABORT);
+    repeat (CLEAR_CYCLES) @(posedge clk);
+    wait_idle(status, "abort in CLEAR");
+    check_status_after_reset(status, "abort in CLEAR", 1'b1);
+    run_case(0, "run after an abort in CLEAR");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Watchdogs
+
+  // A run stuck with no beat moving on any stream for this long has hung.
+  localparam int STALL_LIMIT = 60000;
+
+  always @(posedge clk) begin
+    if (!bench_done && x_check_enable && cycle - last_progress_cycle > STALL_LIMIT) begin
+      bench_abort($sformatf("watchdog: no beat on any stream for %0d cycles", STALL_LIMIT));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Main sequence
+
+  initial begin
+    logic [31:0] status;
+
+    read_plusargs();
+    random_state = {32'h9E37_79B9, seed} ^ 64'h2545_F491_4F6C_DD1D;
+    void'(random32());
+    start_clocks();
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        bench_abort($sformatf("watchdog: test still running after %0.0f us", watchdog_us));
+      end
+    join_none
+
+    $display("test %s, cases %s and %s, seed %0d, clk %0.3f ns, apb_clk %0.4f ns from %0.3f ns",
+             test_name, case_name[0], case_name[1], seed, period_ns, apb_period_ns, apb_phase_ns);
+    load_case(0);
+    if (test_name != "workload" && test_name != "core_reset" && test_name != "apb_reset"
+        && test_name != "registers" && test_name != "abort") begin
+      load_case(1);
+    end
+
+    full_reset();
+    last_progress_cycle = cycle;
+    repeat (CLEAR_CYCLES) @(posedge clk);
+    wait_idle(status, "power-up");
+    check_status_after_reset(status, "power-up", 1'b1);
+
+    case (test_name)
+      "workload":      test_workload();
+      "backpressure":  test_backpressure();
+      "registers":     test_registers();
+      "cases":         test_cases();
+      "config_change": test_config_change();
+      "core_reset":    test_core_reset();
+      "apb_reset":     test_apb_reset();
+      "min_reset":     test_min_reset();
+      "framing":       test_framing();
+      "abort":         test_abort();
+      default:         report_error({"unknown test ", test_name});
+    endcase
+
+    // every expected beat seen
+    repeat (20) @(posedge clk);
+    if (gridout_plan.size() != 0 || result_plan.size() != 0) begin
+      report_error($sformatf("%0d grids and %0d result streams still expected at the end",
+                             gridout_plan.size(), result_plan.size()));
+    end
+    if (atom_queue.size() != 0 || grid_in_queue.size() != 0) begin
+      report_error($sformatf("%0d atom beats and %0d potential beats never taken",
+                             atom_queue.size(), grid_in_queue.size()));
+    end
+    if (runs_checked == 0) begin
+      report_error("no run was checked");
+    end
+    finish_bench();
+  end
+
+  `undef WAIT_FOR
+
+endmodule
