@@ -48,8 +48,8 @@ First review
      - One copy of the whole configuration per run, taken from a snapshot at
        the run command and held until the run's final clear. Atom count
        resets to 512.
-     - ``test=apb_during_run``: APB writes to every configuration word and
-       APB resets across each step boundary during a run.
+     - ``test=config_change``: every configuration word rewritten and
+       ``apb_rst_n`` held across each step boundary during a run.
    * - DR-4
      - Unload zeroed the grid behind its reads, and a ready that reached the
        read pipeline three registers late lost beats on a stall.
@@ -74,7 +74,7 @@ First review
      - Reset forces every clock gate open. One synchroniser a domain and four
        register stages to every level. Sequencer commands are levels. Minimum
        reset lengths are derived in the specification.
-     - ``test=reset_min`` and ``test=reset_core``. The four-state Icarus run
+     - ``test=min_reset`` and ``test=core_reset``. The four-state Icarus run
        of the reset sequence (``make xcheck``).
    * - DR-7
      - Without a framing flag, a core reset after beat 0 of an atom split every
@@ -82,7 +82,7 @@ First review
      - medium
      - Last flags on all four streams. A disagreeing flag fails the run,
        drains the stream to its next last beat and clears the grid.
-     - ``test=framing`` and ``test=reset_core``.
+     - ``test=framing`` and ``test=core_reset``.
    * - DR-8
      - The partition was sized at 0.12 um2 a cell, which leaves 68 to 75%
        utilisation after routing instead of 52%.
@@ -119,8 +119,8 @@ Second review
      - A gather packet is issued only when the result buffer has a slot for
        that atom, counting every atom between packet issue and the result
        port. Four slots keep the full rate.
-     - ``test=result_stall``: result_ready low for over 500 cycles in
-       gather, every result once and in order.
+     - ``test=backpressure``, third run: ``result_ready`` low for 800
+       cycles in gather, every result once and in order.
    * - R2-2
      - After a reset of the block alone, a sender that was not reset went on
        with atom 100 of the old run, which the new run took as its atom 0.
@@ -128,7 +128,7 @@ Second review
      - ``atom_in_last`` marks beat 1 of the run's last atom. The old stream's
        last flag then disagrees with the new run's count, so that run fails,
        the stream is drained to its last beat and the next run starts clean.
-     - ``test=reset_core`` with the atom sender not reset.
+     - ``test=core_reset`` with the atom sender not reset.
    * - R2-3
      - A reset of the FFT unit alone during load made the block wait for a
        second potential grid that never came.
@@ -144,5 +144,73 @@ Second review
      - high
      - Both atom-store macros are placed in R0, MX, MY or R180 only, in a
        column west of the engines with their read registers in a channel
-       facing their pins. The spine keeps its height (:doc:`floorplan`).
+       facing their pins (:doc:`floorplan`).
      - ``scripts/check_floorplan.py`` (macro orientation) on the placed top.
+
+Review of the run-control changes
+---------------------------------
+
+The framing, abort, result reservation and crossing rules that the design
+added to the plan had the same kind of review. The cases that held are below.
+The specification was changed for each fixed one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - After an abort in LOAD, the FFT unit's remaining potential beats, or a
+       later potential grid, were taken by the next run as its own.
+     - high
+     - ``grid_in`` beats offered before the run's last ``grid_out`` beat are
+       stale and are discarded through their last flag, with
+       ``STATUS.STALE_GRID``. An output frame cut by an abort stays open in
+       the neighbour, which its own framing check must catch. This is
+       written in the specification as a limit of the ports.
+     - ``test=abort`` and ``test=framing``.
+   * - R3-2
+     - An APB reset alone after a run returned the request toggle to zero
+       while the acknowledge stayed one, so the core saw a run command.
+     - high
+     - While a side is in reset its toggles follow the other side's, and the
+       core ignores commands for a while after the APB reset ends.
+     - ``test=apb_reset``, ``test=min_reset`` (resets swept across a run
+       command).
+   * - R3-3
+     - An abort going straight to CLEAR while an accumulate write was in
+       flight left a non-zero word behind the clear.
+     - high
+     - The engines cancel every in-flight write when ``ctl_phase`` changes.
+     - ``test=abort`` followed by a run checked against the model.
+   * - R3-4
+     - A block-only reset, followed by an atom count equal to the atoms that
+       the sender has left, is not caught by the last flag.
+     - medium
+     - None. It needs a first-beat flag or run tag on ``atom_in``, a port the
+       plan does not have. The specification states the case.
+     - Not covered. Listed as open.
+   * - R3-5
+     - A STATUS read right after a run command could still show the last
+       run's DONE.
+     - medium
+     - A run command clears the completion and error bits in the APB domain
+       at once.
+     - ``test=registers`` and ``test=config_change``.
+   * - R3-6
+     - A drain waiting for a last flag that never comes showed no state and
+       no error.
+     - medium
+     - The error bits are set when the error is found, ``STATE`` reads 7
+       (``DRAIN``) and ``CTRL.ABORT`` ends a drain.
+     - ``test=framing``.
+   * - R3-7
+     - A second run command while one was pending took a new snapshot, which
+       could change while the core copied it.
+     - medium
+     - The snapshot is taken only when no command is pending.
+     - ``test=config_change``.

@@ -365,9 +365,17 @@ Sizing parameter
 ----------------
 
 ``POINTS_PER_CYCLE`` is 1. The value 2 of the plan, taking the 35 points as
-one stream across rows in 18 cycles, is not built. Trial synthesis at 1
-already exceeds the planned 26,000 cells a partition, so 2 would move the
-design further from it.
+one stream across rows in 18 cycles, is not built. The first synthesis at 1
+(run grid_engine-synth-1) gave 55,959 cells a partition against the planned
+26,000, about half of them in the ten multipliers, so 2 would move the design
+further from the plan. The partition is sized for that count
+(:doc:`floorplan`).
+
+The top's own logic came out at 92,925 cells in its first synthesis (run
+pme_mesh-synth-1, in the table of ``runs/``) against a plan of 17,000. Three
+32 x 32 transform lanes at about 6,800 cells each, the formed ``T6`` and
+``T10`` tables (2,240 flip-flops) and the four-result buffer make up most of
+it. This is over the sign-off size bar, and is an open item.
 
 Partition interface
 -------------------

@@ -1,0 +1,21 @@
+Runs
+====
+
+One row a run that decided something. Slacks are at SS with 5% OCV and
+30 ps setup uncertainty, with ideal clocks before the clock tree. Area counts
+cells and macros. A dash is a figure that the stage does not give.
+
+====================  ===============  ========  ============  ====  ========  ===  ===========
+run                   stage reached    WNS (ps)  TNS (ps)      hold  overflow  DRC  area (um2)
+====================  ===============  ========  ============  ====  ========  ===  ===========
+grid_engine-synth-1   synthesis        -         -             -     -         -    8,188
+pme_mesh-synth-1      synthesis        -         -             -     -         -    17,630
+grid_engine-check-1   global place     -         -             -     -         -    -
+grid_engine-place-1   placement        -24.1     -1,790        -     -         -    9,195
+pme_mesh-floorplan-1  floorplan        -         -             -     -         -    -
+pme_mesh-place-1      placement        -8,486    -47,622,512   -     -         -    101,479
+pme_mesh-place-2      placement        -7,696    -11,788,493   -     -         -    101,486
+====================  ===============  ========  ============  ====  ========  ===  ===========
+
+Each run has a record beside this file, and ``*-place-*.png`` are the layout
+pictures of the placed levels.
