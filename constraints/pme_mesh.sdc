@@ -114,22 +114,25 @@ if {$mode eq "flow"} {
 # Asynchronous resets
 #
 # rst_n and apb_rst_n enter two-flop synchronisers. Each gets an input delay
-# of zero so that its path exists, and one core period bounds it in place of
-# the clock. Hold has no meaning for a pin that changes at any time.
+# of zero so that its path exists.
 
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
+# One core period bounds the reset paths in place of a clock.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+# A reset pin changes at any time, so it has no hold check.
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # Clock crossings
 #
 # Every path between clk and apb_clk ends on a synchroniser or on data that a
-# synchronised handshake qualifies. One core period bounds each, so that the
-# qualified data settles before its handshake arrives, and hold is not checked
-# between the unrelated clocks.
+# synchronised handshake qualifies.
 
+# One core period bounds each crossing, so that qualified data settles before its handshake.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+# The same bound toward the core.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+# The clocks are unrelated, so hold is not checked between them.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+# The same toward the core.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]

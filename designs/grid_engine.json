@@ -62,15 +62,17 @@
     "instance": "dut.u_engine0",
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=backpressure",
-      "+test=registers",
-      "+test=cases",
-      "+test=config_change",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=min_reset",
-      "+test=framing",
-      "+test=abort"
+      "+test=backpressure +case=wrap +case2=small +seed=1",
+      "+test=backpressure +case=extreme +case2=single +seed=7 +apb_period_ns=10.0013 +apb_phase_ns=6.71",
+      "+test=registers +case=single",
+      "+test=cases +case=extreme +case2=wrap",
+      "+test=config_change +case=small +case2=extreme",
+      "+test=core_reset +case=small +seed=2",
+      "+test=core_reset +case=wrap +seed=5 +apb_period_ns=9.9987 +apb_phase_ns=1.29",
+      "+test=apb_reset +case=small +seed=3",
+      "+test=min_reset +case=small +case2=single +seed=4 +apb_period_ns=10.0013",
+      "+test=framing +case=small +case2=single",
+      "+test=abort +case=small"
     ]
   },
   "spec": "doc/specification.rst",

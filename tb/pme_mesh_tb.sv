@@ -20,7 +20,7 @@ module pme_mesh_tb;
         @(posedge clk); \
         waited_cycles++; \
         if (waited_cycles > (limit)) begin \
-          bench_abort($sformatf("timeout after %0d cycles waiting for %s", waited_cycles, what)); \
+          bench_abort($sformatf("timeout after %0d cycles waiting for %s (%s)", waited_cycles, what, stream_state())); \
         end \
       end \
     end
@@ -61,7 +61,7 @@ module pme_mesh_tb;
 
   logic clk = 1'b0;
   logic apb_clk = 1'b0;
-  longint cycle = 0;
+  int cycle = 0;
 
   // Split each period into whole picoseconds, so that rounding of the two
   // halves does not stretch the period.
@@ -329,7 +329,7 @@ module pme_mesh_tb;
   // may drain them (up to their last flag) instead of failing the next run.
   int atom_drainable = 0;
   int grid_in_drainable = 0;
-  longint last_progress_cycle = 0;
+  int last_progress_cycle = 0;
 
   // ---------------------------------------------------------------------------
   // Atom sender
@@ -342,7 +342,7 @@ module pme_mesh_tb;
   // The sender pauses once this many beats have been taken, -1 never.
   int     atom_stop_at = -1;
   bit     atom_record = 1'b0;
-  longint atom_transfer_cycle [$];
+  int atom_transfer_cycle [$];
   real    atom_transfer_time [$];
 
   // The request is served on the next edge, so a push must wait one more.
@@ -412,8 +412,8 @@ module pme_mesh_tb;
   bit     grid_window_open = 1'b0;
   int     grid_in_transfer_count = 0;
   int     grid_in_stream_index = 0;
-  longint grid_in_first_cycle = 0;
-  longint grid_in_last_cycle = 0;
+  int grid_in_first_cycle = 0;
+  int grid_in_last_cycle = 0;
 
   // The FFT unit answers each complete charge grid with one potential grid,
   // fft_latency cycles after its last beat, unless it is still sending.
@@ -504,8 +504,8 @@ module pme_mesh_tb;
   int     gridout_stall_max = 1;
   int     gridout_stall_left = 0;
   bit     gridout_force_low = 1'b0;
-  longint gridout_first_cycle = 0;
-  longint gridout_last_cycle = 0;
+  int gridout_first_cycle = 0;
+  int gridout_last_cycle = 0;
 
   always @(posedge clk) begin
     int slot;
@@ -574,8 +574,8 @@ module pme_mesh_tb;
   int     result_stop_at = -1;
   bit     result_record = 1'b0;
   bit     result_timing_check = 1'b0;
-  longint result_first_beat_cycle = 0;
-  longint result_beat4_cycle [$];
+  int result_first_beat_cycle = 0;
+  int result_beat4_cycle [$];
 
   always @(posedge clk) begin
     int slot;
@@ -635,6 +635,13 @@ module pme_mesh_tb;
       result_ready <= random_below(100) < result_ready_percent;
     end
   end
+
+  // Where each stream stands, for timeout messages
+  function automatic string stream_state();
+    return $sformatf("atoms taken %0d and queued %0d, grid beat %0d, potential beats taken %0d and queued %0d, result beat %0d",
+                     atom_transfer_count, atom_queue.size(), gridout_index, grid_in_transfer_count,
+                     grid_in_queue.size(), result_index);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Reset and abort clean-up
@@ -935,7 +942,7 @@ module pme_mesh_tb;
     wait_idle(status, what);
     if ((status & STATUS_FLAGS) != expected_flags(kind)) begin
       report_error($sformatf("%s: STATUS reads %s, expected %s", what, status_text(status),
-                             status_text(expected_flags(kind) | STATE_IDLE)));
+                             status_text(expected_flags(kind) | 32'(STATE_IDLE))));
     end
   endtask
 
@@ -1116,6 +1123,14 @@ module pme_mesh_tb;
       $display("FIGURE bench_gather_cycles_per_atom %0.3f", gather);
       $display("FIGURE load_start_ns %0.3f", atom_transfer_time[2 * 63 + 1]);
       $display("FIGURE load_end_ns %0.3f", atom_transfer_time[2 * 447 + 1]);
+
+      // The port rates above only show how fast atoms are taken in and
+      // results given out. The steps as a whole are measured here.
+      note($sformatf("first atom to first grid beat %0d cycles (%0.2f an atom), last potential beat to last result %0d cycles (%0.2f an atom)",
+                     gridout_first_cycle - atom_transfer_cycle[0],
+                     real'(gridout_first_cycle - atom_transfer_cycle[0]) / real'(count),
+                     result_beat4_cycle[count - 1] - grid_in_last_cycle,
+                     real'(result_beat4_cycle[count - 1] - grid_in_last_cycle) / real'(count)));
     end
 
     // idle window with the clock running
@@ -1420,8 +1435,8 @@ module pme_mesh_tb;
   function automatic void check_end(run_end_t seen, run_end_t expected, string what);
     if (seen != expected) begin
       report_error($sformatf("%s: run ended with %s, expected %s", what,
-                             status_text(expected_flags(seen) | STATE_IDLE),
-                             status_text(expected_flags(expected) | STATE_IDLE)));
+                             status_text(expected_flags(seen) | 32'(STATE_IDLE)),
+                             status_text(expected_flags(expected) | 32'(STATE_IDLE))));
     end
   endfunction
 
@@ -1432,7 +1447,7 @@ module pme_mesh_tb;
     int stale_atoms;
     int stale_potential;
     int taken_at_release;
-    longint release_cycle;
+    int release_cycle;
     bit run_first;
     bit taken;
     int polls;

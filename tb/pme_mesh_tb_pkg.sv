@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 // Register map, status fields and stream records of the pme_mesh testbench
 package pme_mesh_tb_pkg;
 

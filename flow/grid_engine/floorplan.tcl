@@ -10,8 +10,7 @@ read_constraints
 
 # Die and core
 #
-# The size is derived in doc/floorplan.rst. The core height is a whole number
-# of rows, chosen so that the register files' bottom edges land on the M4 grid.
+# The size is derived in doc/floorplan.rst.
 
 set die_width 174.312
 set die_height 116.91
@@ -36,6 +35,8 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 set macro_width 8.36
 set macro_height 33.6
 set channel 18.036
+# The banks sit on the 48 nm M4 grid so that their pins meet the tracks,
+# a few nanometres below the core edge.
 set macro_y [expr {floor(($core_top - $macro_height) / 0.048) * 0.048}]
 set pair_x [list $core_left [expr {$core_right - 2 * $macro_width - $channel}]]
 
@@ -78,10 +79,10 @@ set track 0.048
 set pin_span [expr {$core_right - $core_left - 4.0}]
 set pin_pitch [expr {floor($pin_span / [llength $pins] / $track) * $track}]
 set middle [expr {0.012 + round(($die_width / 2 - 0.012) / $track) * $track}]
-set center_index [expr {[llength $pins] / 2}]
+set middle_index [expr {[llength $pins] / 2}]
 set index 0
 foreach pin $pins {
-  set x [expr {$middle + ($index - $center_index) * $pin_pitch}]
+  set x [expr {$middle + ($index - $middle_index) * $pin_pitch}]
   place_pin -pin_name $pin -layer M5 -location [list $x 0] -pin_size {0.024 0.288} -force_to_die_boundary
   incr index
 }
