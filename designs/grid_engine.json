@@ -78,7 +78,8 @@
   "spec": "doc/specification.rst",
   "model": "model/pme_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram7_256x256"
   ],
   "platform": "asap7",
   "flow": {

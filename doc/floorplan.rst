@@ -188,6 +188,28 @@ The vias between M6 and M7 and between M7 and M8 are cut at 78 nm pitch and
 those between M8 and M9 at 114 nm, because pdngen's default arrays break the
 kit's via spacing above M6.
 
+Placement result
+~~~~~~~~~~~~~~~~
+
+The engines are timed by the views of run grid_engine-place-1. Their clock
+latency comes from a trial tree built only in the session that writes the
+views (264 to 306 ps at SS), so the top's figures are estimates until the
+block has its own tree.
+
+===============================  ==================
+figure (run pme_mesh-place-3)    value
+===============================  ==================
+logic cells                      98,465
+utilisation (cells and macros)   74%
+top logic over its rows          30%
+worst setup slack at SS          -132.2 ps
+total negative slack at SS       -2,594 ps
+SLVT share of cells              14.0%
+===============================  ==================
+
+The worst path is stage one of a ``pme_mult`` in a frame transform lane,
+as it is in the partition.
+
 Cell list
 ---------
 

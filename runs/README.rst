@@ -15,6 +15,7 @@ grid_engine-place-1   placement        -24.1     -1,790        -     -         -
 pme_mesh-floorplan-1  floorplan        -         -             -     -         -    -
 pme_mesh-place-1      placement        -8,486    -47,622,512   -     -         -    101,479
 pme_mesh-place-2      placement        -7,696    -11,788,493   -     -         -    101,486
+pme_mesh-place-3      placement        -132.2    -2,594        -     -         -    101,362
 ====================  ===============  ========  ============  ====  ========  ===  ===========
 
 Each run has a record beside this file, and ``*-place-*.png`` are the layout

@@ -11,20 +11,27 @@ check:
    FAIL supply: 13306 supply pins on no net
    check global_place: 4 macros, 3 failures
 
-The power grid stage runs ``global_connect`` once, before ``pdngen``. Timing-
-driven global placement keeps the buffers and resized cells of its virtual
-repair (``Total timing-driven delta area: 617.20 (+6.07%)``), and the scan
-swap had replaced every flop before that, so the new instances had no supply.
-The swap was not the cause, since it runs before the power grid stage.
+The power grid stage runs ``global_connect`` once, before ``pdngen``.
+Timing-driven global placement keeps the buffers and resized cells of its
+virtual repair (``Total timing-driven delta area: 617.20 (+6.07%)``), and
+those new instances had no supply. The fix is ``global_connect`` at the end of
+global placement and of the placement stage. The connection rules live in the
+database, so a later stage only has to apply them again.
 
-Fix: ``global_connect`` at the end of global placement and of the placement
-stage. The connection rules live in the database, so a later stage only has
-to apply them again.
+The next check still failed ``check_power_grid``, now on cells that were
+connected but not yet on their rows (``PSM-0039 Unconnected instance
+place9037/VDD``). Before detailed placement the check therefore traces the
+grid and the fixed instances only (``-floorplanning``), and the count of
+supply pins on no net covers the cells. The placed database gets the full
+trace.
 
-=============================  ======  =====
-check (global_place.odb)       before  after
-=============================  ======  =====
-supply pins on no net          13,306  0
-SDC lines that match nothing   0       0
-check_setup lines              0       0
-=============================  ======  =====
+=============================  ======  ======  =====
+check (global_place.odb)       run 1   run 2   run 3
+=============================  ======  ======  =====
+supply pins on no net          13,306  0       0
+check_power_grid VDD and VSS   failed  failed  passed
+SDC lines that match nothing   0       0       0
+check_setup lines              0       0       0
+=============================  ======  ======  =====
+
+The placed database (run grid_engine-place-1) passes the full trace.

@@ -47,11 +47,19 @@ carries a latency of the right size: 264 ps (min) to 306 ps (max) at SS
 against 8,034 to 10,544 ps before. The real fix is the block's own clock tree
 stage, after which the views are written from that database.
 
-=============================  ===============  ===============
-figure                         pme_mesh-place-1 pme_mesh-place-2
-=============================  ===============  ===============
-worst setup slack (ps)         -8,486           -7,696
-total negative slack (ns)      -47,622          -11,788
-logic cells                    99,411           99,514
-SLVT share                     12.5%            12.4%
-=============================  ===============  ===============
+With the new views the third run (pme_mesh-place-3) comes within 132 ps.
+Its worst path is stage one of a ``pme_mult`` in a frame transform lane, the
+same shape that limits the partition.
+
+=============================  ================  ================  ================
+figure                         pme_mesh-place-1  pme_mesh-place-2  pme_mesh-place-3
+=============================  ================  ================  ================
+worst setup slack (ps)         -8,486            -7,696            -132.2
+total negative slack (ps)      -47,622,512       -11,788,493       -2,594
+logic cells                    99,411            99,514            98,465
+SLVT share                     12.5%             12.4%             14.0%
+=============================  ================  ================  ================
+
+Each top run took 30 to 50 minutes on four threads, most of it in the
+timing-driven global placement. Unchecked: hold at FF, clock tree, routing
+and the top's IR drop.

@@ -128,42 +128,57 @@ def rule_for(name, table):
     return table.get("*")
 
 
+OUTPUT = "scan output"
+
+
 def trace_chains(layout):
     """Each chain from scan_in to scan_out, through buffers, as a list of flops."""
     components = layout["components"]
     pin_net = {}
-    loads = {}
-    for net, members in layout["nets"].items():
-        for inst, pin in members:
-            if inst == "PIN":
-                pin_net[pin] = net
-            else:
-                pin_net[(inst, pin)] = net
-                loads.setdefault(net, []).append((inst, pin))
+    members = {}
+    for net, pins in layout["nets"].items():
+        members[net] = pins
+        for inst, pin in pins:
+            pin_net[pin if inst == "PIN" else (inst, pin)] = net
+
+    def next_stage(net, index):
+        """The next flop's SI, or the scan output, behind net and any buffers on it."""
+        queue, seen = [net], set()
+        while queue:
+            current = queue.pop(0)
+            if current in seen:
+                continue
+            seen.add(current)
+            pins = members.get(current, [])
+            for inst, pin in pins:
+                if pin == "SI" and components.get(inst, {}).get("master", "").startswith("SDFH"):
+                    return inst
+            if ("PIN", f"scan_out{index}") in pins:
+                return OUTPUT
+            for inst, pin in pins:
+                if pin == "A" and components.get(inst, {}).get("master", "").startswith(("BUF", "HB")):
+                    following = pin_net.get((inst, "Y"))
+                    if following:
+                        queue.append(following)
+        return None
+
     chains = {}
+    open_ends = []
     for port, net in pin_net.items():
         if not (isinstance(port, str) and port.startswith("scan_in")):
             continue
         index = port[port.index("["):] if "[" in port else ""
         flops = []
         seen = set()
-        while net and net not in seen:
-            seen.add(net)
-            if any(inst == "PIN" and pin == f"scan_out{index}" for inst, pin in layout["nets"].get(net, [])) and flops:
-                break
-            following = None
-            for inst, pin in loads.get(net, []):
-                master = components.get(inst, {}).get("master", "")
-                if master.startswith("SDFH") and pin == "SI":
-                    flops.append(inst)
-                    following = pin_net.get((inst, "QN"))
-                    break
-                if re.match(r"(BUF|HB)", master) and pin == "A":
-                    following = pin_net.get((inst, "Y"))
-                    break
-            net = following
+        flop = next_stage(net, index)
+        while flop and flop != OUTPUT and flop not in seen:
+            seen.add(flop)
+            flops.append(flop)
+            flop = next_stage(pin_net.get((flop, "QN")), index)
         chains[port] = flops
-    return chains
+        if flops and flop != OUTPUT:
+            open_ends.append(port)
+    return chains, open_ends
 
 
 def check(level, layout, settings, targets):
@@ -268,7 +283,9 @@ def check(level, layout, settings, targets):
                     failures.append(f"channel of {gap:.2f} um between instances")
 
     # Scan chains: count, balance, every scan flop once
-    chains = trace_chains(layout)
+    chains, open_ends = trace_chains(layout)
+    for port in open_ends:
+        failures.append(f"chain from {port} does not reach its scan output")
     scan_flops = {n for n, c in layout["components"].items() if c["master"].startswith("SDFH")}
     chained = [flop for flops in chains.values() for flop in flops]
     expected = sum(targets["chains"].values())

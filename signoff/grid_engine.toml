@@ -38,6 +38,10 @@ load_ff = 10
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# The partition's bench is the top's, which holds the atom store.
+[[macro]]
+name = "fakeram7_256x256"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
