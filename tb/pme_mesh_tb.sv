@@ -325,10 +325,10 @@ module pme_mesh_tb;
   // Cycles left in which beats may still cross after a reset or abort.
   int discard_countdown = 0;
   bit discard_senders = 1'b0;
-  // Beats still held by a sender when the core reset took effect. The block
-  // may drain them (up to their last flag) instead of failing the next run.
-  int atom_drainable = 0;
-  int grid_in_drainable = 0;
+  // Potential beats discarded as stale, and their count when STATUS last
+  // cleared STALE_GRID (run command or reset).
+  int stale_grid_beats = 0;
+  int stale_baseline = 0;
   int last_progress_cycle = 0;
 
   // ---------------------------------------------------------------------------
@@ -362,7 +362,9 @@ module pme_mesh_tb;
 
   always @(posedge clk) begin
     if (atom_in_valid && atom_in_ready) begin
-      if (!atom_window_open && discard_countdown == 0 && atom_drainable == 0) begin
+      if (!rst_n && discard_countdown == 0) begin
+        report_error("atom_in beat taken while rst_n is low");
+      end else if (!atom_window_open && discard_countdown == 0) begin
         report_error($sformatf("atom_in beat taken while no run may take atoms (queue holds %0d beats)",
                                atom_queue.size()));
       end
@@ -372,9 +374,7 @@ module pme_mesh_tb;
         atom_transfer_cycle.push_back(cycle);
         atom_transfer_time.push_back($realtime);
       end
-      if (atom_drainable > 0) begin
-        atom_drainable--;
-      end else if (atom_in_last) begin
+      if (atom_in_last) begin
         atom_window_open = 1'b0;
       end
       if (atom_queue.size() != 0) begin
@@ -384,7 +384,6 @@ module pme_mesh_tb;
 
     if (atom_flush_request) begin
       atom_queue.delete();
-      atom_drainable = 0;
       atom_flush_request = 1'b0;
     end
 
@@ -416,11 +415,18 @@ module pme_mesh_tb;
   int grid_in_last_cycle = 0;
 
   // The FFT unit answers each complete charge grid with one potential grid,
-  // fft_latency cycles after its last beat, unless it is still sending.
+  // fft_latency cycles after its last beat or after it has sent the one
+  // before. A stream first offered before the run's last grid beat, and the
+  // rest of one left open by a reset or abort, is stale, and the block
+  // discards it through its last flag.
   bit     fft_auto = 1'b1;
   int     fft_latency = 20;
   int     fft_countdown = -1;
   int     fft_slot = 0;
+  int     fft_requests [$];
+  bit     grid_in_stream_stale = 1'b0;
+  bit     grid_in_stream_offered = 1'b0;
+  int     grid_in_stop_at = -1;
 
   function automatic void push_potential(int slot, int beats, int last_beat);
     beat_t beat;
@@ -433,9 +439,8 @@ module pme_mesh_tb;
 
   always @(posedge clk) begin
     if (grid_in_valid && grid_in_ready) begin
-      if (!grid_window_open && discard_countdown == 0 && grid_in_drainable == 0) begin
-        report_error($sformatf("grid_in beat taken while no run may take the potential (queue holds %0d beats)",
-                               grid_in_queue.size()));
+      if (!rst_n && discard_countdown == 0) begin
+        report_error("grid_in beat taken while rst_n is low");
       end
       grid_in_transfer_count++;
       last_progress_cycle = cycle;
@@ -444,13 +449,16 @@ module pme_mesh_tb;
       end
       grid_in_last_cycle = cycle;
       grid_in_stream_index++;
+      if (grid_in_stream_stale) begin
+        stale_grid_beats++;
+      end
       if (grid_in_last) begin
         grid_in_stream_index = 0;
-      end
-      if (grid_in_drainable > 0) begin
-        grid_in_drainable--;
-      end else if (grid_in_last) begin
-        grid_window_open = 1'b0;
+        if (!grid_in_stream_stale) begin
+          grid_window_open = 1'b0;
+        end
+        grid_in_stream_offered = 1'b0;
+        grid_in_stream_stale = 1'b0;
       end
       if (grid_in_queue.size() != 0) begin
         void'(grid_in_queue.pop_front());
@@ -459,16 +467,21 @@ module pme_mesh_tb;
 
     if (grid_in_flush_request) begin
       grid_in_queue.delete();
-      grid_in_drainable = 0;
+      grid_in_stream_offered = 1'b0;
+      grid_in_stream_stale = 1'b0;
+      fft_requests.delete();
       fft_countdown = -1;
       grid_in_flush_request = 1'b0;
     end
     if (grid_in_resend_request) begin
       grid_in_queue.delete();
-      grid_in_drainable = 0;
       push_potential(grid_in_resend_slot, GRID_BEATS, GRID_BEATS - 1);
       grid_in_hold = 6;
       grid_in_resend_request = 1'b0;
+    end
+    if (fft_countdown < 0 && grid_in_queue.size() == 0 && fft_requests.size() != 0) begin
+      fft_slot = fft_requests.pop_front();
+      fft_countdown = fft_latency;
     end
     if (fft_countdown == 0) begin
       push_potential(fft_slot, GRID_BEATS, GRID_BEATS - 1);
@@ -482,10 +495,15 @@ module pme_mesh_tb;
       grid_in_valid <= 1'b0;
       grid_in_data <= random128();
       grid_in_last <= 1'b0;
-    end else if (grid_in_queue.size() != 0 && random_below(100) >= grid_in_gap_percent) begin
+    end else if (grid_in_queue.size() != 0 && random_below(100) >= grid_in_gap_percent
+                 && !(grid_in_stop_at >= 0 && grid_in_transfer_count >= grid_in_stop_at)) begin
       grid_in_valid <= 1'b1;
       grid_in_data <= grid_in_queue[0].data;
       grid_in_last <= grid_in_queue[0].last;
+      if (!grid_in_stream_offered) begin
+        grid_in_stream_offered = 1'b1;
+        grid_in_stream_stale = !grid_window_open;
+      end
     end else begin
       grid_in_valid <= 1'b0;
       grid_in_data <= random128();
@@ -535,9 +553,8 @@ module pme_mesh_tb;
           void'(gridout_plan.pop_front());
           gridout_grids_done++;
           grid_window_open = 1'b1;
-          if (fft_auto && grid_in_queue.size() == 0 && fft_countdown < 0) begin
-            fft_slot = slot;
-            fft_countdown = fft_latency;
+          if (fft_auto) begin
+            fft_requests.push_back(slot);
           end
         end else begin
           gridout_index++;
@@ -638,9 +655,9 @@ module pme_mesh_tb;
 
   // Where each stream stands, for timeout messages
   function automatic string stream_state();
-    return $sformatf("atoms taken %0d and queued %0d, grid beat %0d, potential beats taken %0d and queued %0d, result beat %0d",
+    return $sformatf("atoms taken %0d and queued %0d, grid beat %0d, potential beats taken %0d (%0d stale) and queued %0d, result beat %0d",
                      atom_transfer_count, atom_queue.size(), gridout_index, grid_in_transfer_count,
-                     grid_in_queue.size(), result_index);
+                     stale_grid_beats, grid_in_queue.size(), result_index);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -659,17 +676,12 @@ module pme_mesh_tb;
         result_index = 0;
         atom_window_open = 1'b0;
         grid_window_open = 1'b0;
-        grid_in_stream_index = 0;
+        grid_in_stream_stale |= grid_in_stream_offered;
         core_quiet = 1'b1;
         if (discard_senders) begin
           atom_flush_request = 1'b1;
           grid_in_flush_request = 1'b1;
-          atom_drainable = 0;
-          grid_in_drainable = 0;
           discard_senders = 1'b0;
-        end else begin
-          atom_drainable = atom_queue.size();
-          grid_in_drainable = grid_in_queue.size();
         end
       end
     end
@@ -722,10 +734,9 @@ module pme_mesh_tb;
       end
     end
 
-    // A ready output may rise to drain stale beats once rst_n is high.
+    // grid_in_ready may rise to discard stale potential beats on offer.
     if (core_quiet && discard_countdown == 0
-        && ((atom_in_ready !== 1'b0 && !(atom_drainable > 0 && rst_n))
-            || (grid_in_ready !== 1'b0 && !(grid_in_drainable > 0 && rst_n))
+        && (atom_in_ready !== 1'b0 || (grid_in_ready !== 1'b0 && !(grid_in_queue.size() != 0 && rst_n))
             || result_valid !== 1'b0 || grid_out_valid !== 1'b0)) begin
       report_error($sformatf("output active while the block must be quiet: atom_in_ready %b grid_in_ready %b result_valid %b grid_out_valid %b",
                              atom_in_ready, grid_in_ready, result_valid, grid_out_valid));
@@ -764,7 +775,10 @@ module pme_mesh_tb;
     string kind;
     logic ready;
     bit settling;
-    kind = write ? "write" : "read";
+    kind = "read";
+    if (write) begin
+      kind = "write";
+    end
     @(posedge apb_clk);
     #(APB_DRIVE_DELAY);
     apb_psel = 1'b1;
@@ -866,14 +880,18 @@ module pme_mesh_tb;
 
   task automatic read_status(output logic [31:0] status);
     apb_read(ADDR_STATUS, status);
-    if (status[31:9] != 0 || status[2:0] > STATE_GATHER) begin
+    if (status[31:10] != 0) begin
       report_error($sformatf("STATUS reads %h, outside its fields", status));
     end
   endtask
 
   function automatic string status_text(logic [31:0] status);
+    return {state_name(status[2:0]), flag_names(status)};
+  endfunction
+
+  function automatic string flag_names(logic [31:0] status);
     string text;
-    text = state_name(status[2:0]);
+    text = "";
     if (status[STATUS_PENDING]) begin
       text = {text, " PENDING"};
     end
@@ -892,6 +910,9 @@ module pme_mesh_tb;
     if (status[STATUS_ABORTED]) begin
       text = {text, " ABORTED"};
     end
+    if (status[STATUS_STALE_GRID]) begin
+      text = {text, " STALE_GRID"};
+    end
     return text;
   endfunction
 
@@ -903,6 +924,14 @@ module pme_mesh_tb;
     endcase
   endfunction
 
+  // STALE_GRID must be clear unless the bench saw a stale potential beat
+  // discarded since STATUS last cleared it. If it did, either value is right,
+  // because the start of a run clears the bit again.
+  function automatic bit flags_match(logic [31:0] status, run_end_t kind);
+    return (status & (STATUS_FLAGS & ~STATUS_STALE)) == expected_flags(kind)
+           && (!status[STATUS_STALE_GRID] || stale_grid_beats != stale_baseline);
+  endfunction
+
   // A step of a run in progress, read well inside that step. The copy may be
   // a few apb_clk cycles old, so one late read is allowed.
   task automatic expect_state(logic [2:0] state, string what);
@@ -912,7 +941,7 @@ module pme_mesh_tb;
       repeat (4) @(posedge apb_clk);
       read_status(status);
     end
-    if (status[2:0] != state || (status & (STATUS_FLAGS | 32'h8)) != 0) begin
+    if (status[2:0] != state || status[STATUS_PENDING] || !flags_match(status, END_NONE)) begin
       report_error($sformatf("%s: STATUS reads %s, expected %s with no flags",
                              what, status_text(status), state_name(state)));
     end
@@ -940,7 +969,7 @@ module pme_mesh_tb;
   task automatic wait_run_end(run_end_t kind, string what);
     logic [31:0] status;
     wait_idle(status, what);
-    if ((status & STATUS_FLAGS) != expected_flags(kind)) begin
+    if (!flags_match(status, kind)) begin
       report_error($sformatf("%s: STATUS reads %s, expected %s", what, status_text(status),
                              status_text(expected_flags(kind) | 32'(STATE_IDLE))));
     end
@@ -962,7 +991,7 @@ module pme_mesh_tb;
 
   task automatic start_run(int slot, bit push_stream = 1'b1);
     prepare_run(slot, push_stream);
-    apb_write(ADDR_CTRL, CTRL_RUN);
+    run_command();
   endtask
 
   function automatic int run_limit(int slot);
@@ -1018,15 +1047,21 @@ module pme_mesh_tb;
 
   task automatic core_reset_assert();
     rst_n = 1'b0;
+    stale_baseline = stale_grid_beats;
     withdraw_allowed = 1'b1;
     discard_countdown = 8;
   endtask
 
-  task automatic abort_run();
+  // The neighbours are not told, so their frames stay open.
+  task automatic abort_run(logic [31:0] command = CTRL_ABORT);
     withdraw_allowed = 1'b1;
-    apb_write(ADDR_CTRL, CTRL_ABORT);
-    discard_senders = 1'b1;
+    apb_write(ADDR_CTRL, command);
     discard_countdown = 40;
+  endtask
+
+  task automatic run_command();
+    stale_baseline = stale_grid_beats;
+    apb_write(ADDR_CTRL, CTRL_RUN);
   endtask
 
   // Both domains from power-up or from any state, neighbours included
@@ -1036,8 +1071,7 @@ module pme_mesh_tb;
     withdraw_allowed = 1'b1;
     discard_senders = 1'b1;
     discard_countdown = 8;
-    atom_drainable = 0;
-    grid_in_drainable = 0;
+    stale_baseline = stale_grid_beats;
     #(100.0 + random_ns(10.0));
     apb_rst_n = 1'b1;
     #(random_ns(10.0));
@@ -1050,13 +1084,14 @@ module pme_mesh_tb;
   task automatic apb_reset_pulse(real length_ns);
     #(random_ns(10.0));
     apb_rst_n = 1'b0;
+    stale_baseline = stale_grid_beats;
     #(length_ns);
     apb_rst_n = 1'b1;
   endtask
 
   // STATUS right after a reset of either domain: flags clear, no command
   task automatic check_status_after_reset(logic [31:0] status, string what, bit idle_only);
-    if ((status & (STATUS_FLAGS | 32'h8)) != 0
+    if (status[STATUS_PENDING] || !flags_match(status, END_NONE)
         || (status[2:0] != STATE_IDLE && (idle_only || status[2:0] != STATE_CLEAR))) begin
       report_error($sformatf("%s: STATUS reads %s after a reset", what, status_text(status)));
     end
@@ -1140,7 +1175,7 @@ module pme_mesh_tb;
     repeat (2100) @(posedge clk);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
     read_status(status);
-    if (status[2:0] != STATE_IDLE || (status & STATUS_FLAGS) != expected_flags(END_DONE)) begin
+    if (status[2:0] != STATE_IDLE || !flags_match(status, END_DONE)) begin
       report_error($sformatf("after the idle window STATUS reads %s", status_text(status)));
     end
   endtask
@@ -1191,7 +1226,9 @@ module pme_mesh_tb;
     bit responded;
     bit reset_seen;
     apb_transfer(write, address, data, value, slave_error, responded, reset_seen);
-    if (!slave_error) begin
+    if (!responded) begin
+      report_error($sformatf("%s: no response", what));
+    end else if (!slave_error) begin
       report_error($sformatf("%s: no apb_pslverr", what));
     end
     if (!write && value !== 32'h0) begin
@@ -1275,7 +1312,6 @@ module pme_mesh_tb;
     int count;
     int atoms_start;
     int grids_start;
-    int results_start;
     int polls;
     bit differ;
 
@@ -1361,7 +1397,7 @@ module pme_mesh_tb;
     `WAIT_FOR(gridout_index >= 100 || gridout_grids_done > grids_start, run_limit(1), "UNLOAD of the second run")
     write_config(0);
     prepare_run(0, 1'b1);
-    apb_write(ADDR_CTRL, CTRL_RUN);
+    run_command();
     polls = 0;
     read_status(status);
     while (!status[STATUS_PENDING] && polls < 4) begin
@@ -1384,7 +1420,7 @@ module pme_mesh_tb;
       report_error("a run started from a run command given while one was pending");
     end
     read_status(status);
-    if (status[2:0] != STATE_IDLE || (status & (STATUS_FLAGS | 32'h8)) != expected_flags(END_DONE)) begin
+    if (status[2:0] != STATE_IDLE || status[STATUS_PENDING] || !flags_match(status, END_DONE)) begin
       report_error($sformatf("after the pending run STATUS reads %s", status_text(status)));
     end
     flush_atoms();
@@ -1394,7 +1430,7 @@ module pme_mesh_tb;
   // Test: core reset in the middle of traffic, neighbours not reset
 
   int lost_run_commands = 0;
-  int drained_streams = 0;
+  int discarded_streams = 0;
 
   // A run that either completes or fails, seen from the result stream and
   // STATUS. DONE and FAILED are cleared at the run start, so a failed end is
@@ -1419,7 +1455,7 @@ module pme_mesh_tb;
         end else begin
           outcome = END_ATOM_FRAMING;
         end
-        if ((status & STATUS_FLAGS) != expected_flags(outcome)) begin
+        if (!flags_match(status, outcome)) begin
           report_error($sformatf("%s: STATUS reads %s", what, status_text(status)));
         end
         return;
@@ -1509,7 +1545,7 @@ module pme_mesh_tb;
     stale_atoms = atom_queue.size();
     stale_potential = grid_in_queue.size();
     push_atoms(0, 2 * count, 2 * count - 1);
-    taken_at_release = atom_transfer_count + atom_drainable;
+    taken_at_release = atom_transfer_count;
     rst_n = 1'b1;
     release_cycle = cycle;
 
@@ -1517,7 +1553,7 @@ module pme_mesh_tb;
     run_first = scenario % 2 == 1;
     if (run_first) begin
       prepare_run(0, 1'b0);
-      apb_write(ADDR_CTRL, CTRL_RUN);
+      run_command();
     end else begin
       read_status(status);
       check_status_after_reset(status, what, 1'b0);
@@ -1525,7 +1561,7 @@ module pme_mesh_tb;
 
     // nothing is taken while the grid clears
     `WAIT_FOR(cycle >= release_cycle + CLEAR_CYCLES, 1000, "the end of CLEAR")
-    if (atom_transfer_count + atom_drainable != taken_at_release) begin
+    if (atom_transfer_count != taken_at_release) begin
       report_error($sformatf("%s: atom beat of the next run taken within %0d cycles after the reset ended",
                              what, cycle - release_cycle));
     end
@@ -1533,7 +1569,7 @@ module pme_mesh_tb;
       wait_idle(status, what);
       check_status_after_reset(status, what, 1'b1);
       prepare_run(0, 1'b0);
-      apb_write(ADDR_CTRL, CTRL_RUN);
+      run_command();
     end else begin
       // A command written while the APB side still sees the core reset may be
       // cleared by it. It must then read as not pending, never stuck.
@@ -1542,12 +1578,12 @@ module pme_mesh_tb;
       taken = 1'b0;
       while (!taken && polls < 20) begin
         read_status(status);
-        taken = status[2:0] != STATE_IDLE || (status & STATUS_FLAGS) != 0
-                || atom_transfer_count + atom_drainable != taken_at_release;
+        taken = status[2:0] != STATE_IDLE || (status & (STATUS_FLAGS & ~STATUS_STALE)) != 0
+                || atom_transfer_count != taken_at_release;
         if (!taken && !status[STATUS_PENDING]) begin
           lost_run_commands++;
           note($sformatf("%s: run command in the first APB cycle after the reset was dropped", what));
-          apb_write(ADDR_CTRL, CTRL_RUN);
+          run_command();
           taken = 1'b1;
         end
         polls++;
@@ -1557,28 +1593,21 @@ module pme_mesh_tb;
       end
     end
 
-    // A stale stream is either caught by framing in this run or drained,
-    // and then this run is correct.
-    if (stale_atoms > 0 || stale_potential > 0) begin
+    // Stale atoms are caught by framing and the run after is correct. A stale
+    // potential is discarded and this run is correct.
+    if (stale_atoms > 0) begin
       wait_outcome(0, what, outcome);
-      if (outcome == END_DONE) begin
-        drained_streams++;
-        note($sformatf("%s: stale stream drained, next run completed", what));
-        runs_checked++;
-      end else if (stale_atoms > 0) begin
-        check_end(outcome, END_ATOM_FRAMING, {what, ", stale atoms"});
-        if (atom_queue.size() != 2 * count) begin
-          report_error($sformatf("%s: %0d beats of the next stream taken after the stale last",
-                                 what, 2 * count - atom_queue.size()));
-        end
-        drop_expectations();
-        run_case_queued(0, {what, ", run after the framing error"});
-      end else begin
-        check_end(outcome, END_GRID_FRAMING, {what, ", stale potential"});
-        drop_expectations();
-        run_case(0, {what, ", run after the framing error"});
+      check_end(outcome, END_ATOM_FRAMING, {what, ", stale atoms"});
+      if (atom_queue.size() != 2 * count) begin
+        report_error($sformatf("%s: %0d beats of the next stream taken after the stale last",
+                               what, 2 * count - atom_queue.size()));
       end
+      drop_expectations();
+      run_case_queued(0, {what, ", run after the framing error"});
     end else begin
+      if (stale_potential > 0) begin
+        discarded_streams++;
+      end
       wait_results(0, what);
       wait_run_end(END_DONE, {what, ", next run"});
       runs_checked++;
@@ -1601,9 +1630,8 @@ module pme_mesh_tb;
       note($sformatf("%0d run commands given right after a core reset were dropped and given again",
                      lost_run_commands));
     end
-    if (drained_streams != 0) begin
-      note($sformatf("%0d stale streams were drained after a core reset instead of failing the next run",
-                     drained_streams));
+    if (discarded_streams != 0) begin
+      note($sformatf("%0d stale potential streams left by a core reset were discarded", discarded_streams));
     end
   endtask
 
@@ -1629,7 +1657,7 @@ module pme_mesh_tb;
       end
       default: begin
         read_status(status);
-        if ((status & (STATUS_FLAGS | 32'h8)) != 0) begin
+        if (status[STATUS_PENDING] || !flags_match(status, END_NONE)) begin
           report_error($sformatf("first read after an APB reset: STATUS reads %s", status_text(status)));
         end
       end
@@ -1664,7 +1692,7 @@ module pme_mesh_tb;
     apb_reset_and_check(4);
 
     // a pending command is cleared by an APB reset
-    apb_write(ADDR_CTRL, CTRL_RUN);
+    run_command();
     read_status(status);
     if (!status[STATUS_PENDING]) begin
       report_error($sformatf("run command during GATHER: STATUS reads %s, expected PENDING", status_text(status)));
@@ -1681,7 +1709,7 @@ module pme_mesh_tb;
       report_error("a run started from a command cleared by an APB reset");
     end
     read_status(status);
-    if (status[2:0] != STATE_IDLE || (status & (STATUS_FLAGS | 32'h8)) != expected_flags(END_DONE)) begin
+    if (status[2:0] != STATE_IDLE || status[STATUS_PENDING] || !flags_match(status, END_DONE)) begin
       report_error($sformatf("after the cleared command STATUS reads %s", status_text(status)));
     end
     atom_flush_request = 1'b1;
@@ -1718,6 +1746,7 @@ module pme_mesh_tb;
         if (kind != 0) begin
           #(apb_delay);
           apb_rst_n = 1'b0;
+          stale_baseline = stale_grid_beats;
           #(30.0);
           apb_rst_n = 1'b1;
         end
@@ -1728,7 +1757,7 @@ module pme_mesh_tb;
   task automatic random_state_reset(int kind);
     logic [31:0] status;
     logic [31:0] values [CONFIG_WORDS];
-    int word;
+    int target;
     string what;
 
     what = $sformatf("minimum %s reset from a random state", reset_name(kind));
@@ -1740,9 +1769,9 @@ module pme_mesh_tb;
     start_run(0);
     repeat (100 + random_below(5000)) @(posedge clk);
     for (int writes = random_below(4); writes > 0; writes--) begin
-      word = random_below(9);
-      values[word] = random32();
-      apb_write(CONFIG_ADDRESS[word], values[word]);
+      target = random_below(9);
+      values[target] = random32();
+      apb_write(CONFIG_ADDRESS[target], values[target]);
     end
     #(random_ns(10.0));
     minimum_reset(kind);
@@ -1841,7 +1870,7 @@ module pme_mesh_tb;
     if (!running && must_run) begin
       report_error($sformatf("%s: command written after the reset never ran, STATUS %s", what, status_text(status)));
     end
-    if (!running && (status & (STATUS_FLAGS | 32'h8)) != 0) begin
+    if (!running && (status[STATUS_PENDING] || !flags_match(status, END_NONE))) begin
       report_error($sformatf("%s: STATUS reads %s after the reset", what, status_text(status)));
     end
 
@@ -1879,7 +1908,7 @@ module pme_mesh_tb;
     what = $sformatf("%s reset at %0.1f ns around a STATUS read", reset_name(kind), offset_ns - 40.0);
     core_quiet = 1'b0;
     withdraw_allowed = 1'b0;
-    apb_write(ADDR_CTRL, CTRL_RUN);
+    run_command();
     repeat (20) @(posedge clk);
     abort_run();
     wait_run_end(END_ABORTED, {what, ", setup"});
@@ -1936,14 +1965,36 @@ module pme_mesh_tb;
   // ---------------------------------------------------------------------------
   // Test: framing errors
 
-  task automatic atom_framing(int last_beat, string what);
+  // FAILED and the framing bit are set as soon as the error is seen. The
+  // sender pauses a few beats into the drain, so that DRAIN can be read.
+  task automatic expect_drain(run_end_t kind, string what);
+    logic [31:0] status;
+    repeat (60) @(posedge clk);
+    read_status(status);
+    if (status[2:0] != STATE_DRAIN || !flags_match(status, kind)) begin
+      report_error($sformatf("%s: STATUS reads %s while draining, expected DRAIN%s", what, status_text(status),
+                             flag_names(expected_flags(kind))));
+    end
+  endtask
+
+  // A malformed atom stream with the next run's stream queued behind it,
+  // which must be left untouched.
+  task automatic atom_framing(int last_beat, int pause_at, string what);
     int count;
     int atoms_start;
     count = atom_count[0];
     push_atoms(0, last_beat + 1, last_beat);
     push_atoms(0, 2 * count, 2 * count - 1);
     atoms_start = atom_transfer_count;
+    if (pause_at >= 0) begin
+      atom_stop_at = atoms_start + pause_at;
+    end
     start_run(0, 1'b0);
+    if (pause_at >= 0) begin
+      `WAIT_FOR(atom_transfer_count >= atom_stop_at, run_limit(0), what)
+      expect_drain(END_ATOM_FRAMING, what);
+      atom_stop_at = -1;
+    end
     `WAIT_FOR(atom_transfer_count >= atoms_start + last_beat + 1, run_limit(0), what)
     wait_run_end(END_ATOM_FRAMING, what);
     if (atom_queue.size() != 2 * count) begin
@@ -1954,41 +2005,83 @@ module pme_mesh_tb;
     run_case_queued(0, {what, ", next run"});
   endtask
 
-  task automatic grid_framing(int last_beat, string what);
+  // A malformed potential stream, sent once the charge grid has left
+  task automatic grid_framing(int last_beat, int pause_at, string what);
+    int potential_start;
     prepare_run(1, 1'b1);
     fft_auto = 1'b0;
-    apb_write(ADDR_CTRL, CTRL_RUN);
+    run_command();
     `WAIT_FOR(gridout_plan.size() == 0, run_limit(1), {what, ": charge grid"})
-    push_potential(1, last_beat + 1, last_beat);
-    push_potential(1, GRID_BEATS, GRID_BEATS - 1);
-    `WAIT_FOR(grid_in_queue.size() <= GRID_BEATS, run_limit(1), what)
-    wait_run_end(END_GRID_FRAMING, what);
-    if (grid_in_queue.size() != GRID_BEATS) begin
-      report_error($sformatf("%s: %0d beats of the next potential stream taken", what, GRID_BEATS - grid_in_queue.size()));
+    potential_start = grid_in_transfer_count;
+    if (pause_at >= 0) begin
+      grid_in_stop_at = potential_start + pause_at;
     end
+    push_potential(1, last_beat + 1, last_beat);
+    if (pause_at >= 0) begin
+      `WAIT_FOR(grid_in_transfer_count >= grid_in_stop_at, run_limit(1), what)
+      expect_drain(END_GRID_FRAMING, what);
+      grid_in_stop_at = -1;
+    end
+    `WAIT_FOR(grid_in_queue.size() == 0, run_limit(1), what)
+    wait_run_end(END_GRID_FRAMING, what);
     drop_expectations();
-    run_case(1, {what, ", next run"});
     fft_auto = 1'b1;
   endtask
 
   task automatic test_framing();
+    logic [31:0] status;
     int count;
     int atoms_start;
     int resend_at;
+    int stale_start;
     count = atom_count[0];
     write_config(0);
 
     // atom stream
-    atom_framing(2 * 10 - 1, "atom_in_last early, on atom 9");
-    atom_framing(2 * (count + 4) - 1, "atom_in_last late, four atoms too many");
-    atom_framing(2 * 5, "atom_in_last on beat 0 of atom 5");
+    atom_framing(2 * 10 - 1, -1, "atom_in_last early, on atom 9");
+    atom_framing(2 * (count + 4) - 1, 2 * count + 2, "atom_in_last late, four atoms too many");
+    atom_framing(2 * 5, -1, "atom_in_last on beat 0 of atom 5");
 
     // potential stream
     write_config(1);
-    grid_framing(999, "grid_in_last early, on beat 999");
-    grid_framing(1029, "grid_in_last late, on beat 1029");
+    grid_framing(999, -1, "grid_in_last early, on beat 999");
+
+    // A stream offered in IDLE is stale and is discarded through its last
+    // flag. The run command then clears STALE_GRID.
+    stale_start = stale_grid_beats;
+    push_potential(1, 40, 39);
+    `WAIT_FOR(grid_in_queue.size() == 0, 5000, "a stale potential stream in IDLE")
+    if (stale_grid_beats != stale_start + 40) begin
+      report_error($sformatf("stale potential in IDLE: %0d of 40 beats discarded as stale", stale_grid_beats - stale_start));
+    end
+    read_status(status);
+    if (status[2:0] != STATE_IDLE || (status & STATUS_FLAGS) != (expected_flags(END_GRID_FRAMING) | STATUS_STALE)) begin
+      report_error($sformatf("stale potential in IDLE: STATUS reads %s, expected IDLE FAILED GRID_FRAMING STALE_GRID",
+                             status_text(status)));
+    end
+    run_case(1, "run after the early grid_in_last");
+
+    grid_framing(1029, 1026, "grid_in_last late, on beat 1029");
+    run_case(1, "run after the late grid_in_last");
+
+    // A stream offered during SPREAD is stale too, and the run goes on.
+    write_config(0);
+    atoms_start = atom_transfer_count;
+    stale_start = stale_grid_beats;
+    start_run(0);
+    `WAIT_FOR(atom_transfer_count >= atoms_start + 4, run_limit(0), "SPREAD")
+    push_potential(0, 300, 299);
+    `WAIT_FOR(stale_grid_beats >= stale_start + 300, run_limit(0), "a stale potential stream in SPREAD")
+    wait_results(0, "stale potential in SPREAD");
+    wait_run_end(END_DONE, "stale potential in SPREAD");
+    read_status(status);
+    if (!status[STATUS_STALE_GRID]) begin
+      report_error($sformatf("stale potential in SPREAD: STATUS reads %s, expected STALE_GRID", status_text(status)));
+    end
+    runs_checked++;
 
     // FFT unit reset alone in LOAD, sending again from beat 0
+    write_config(1);
     resend_at = 200 + random_below(600);
     start_run(1);
     `WAIT_FOR(grid_in_stream_index >= resend_at, run_limit(1), "LOAD")
@@ -2025,8 +2118,10 @@ module pme_mesh_tb;
   // ---------------------------------------------------------------------------
   // Test: CTRL.ABORT in each step
 
+  // Abort in one step of a run. The neighbours keep their frames open, so
+  // atoms left by an abort in SPREAD fail the next run by framing, and a
+  // potential left by an abort in LOAD or WAIT is discarded as stale.
   task automatic abort_in(logic [2:0] state);
-    logic [31:0] status;
     int count;
     int atoms_start;
     int grid_in_start;
@@ -2066,11 +2161,44 @@ module pme_mesh_tb;
     `WAIT_FOR(discard_countdown == 0, 100, "abort clean-up")
     wait_run_end(END_ABORTED, what);
     steady_streams();
-    run_case(0, {what, ", next run"});
+    if (state == STATE_SPREAD) begin
+      push_atoms(0, 2 * count, 2 * count - 1);
+      start_run(0, 1'b0);
+      `WAIT_FOR(atom_queue.size() <= 2 * count, run_limit(0), {what, ": the atoms left open"})
+      wait_run_end(END_ATOM_FRAMING, {what, ", next run"});
+      if (atom_queue.size() != 2 * count) begin
+        report_error($sformatf("%s: %0d beats of the next stream taken", what, 2 * count - atom_queue.size()));
+      end
+      drop_expectations();
+      run_case_queued(0, {what, ", run after the framing error"});
+    end else begin
+      run_case(0, {what, ", next run"});
+    end
+  endtask
+
+  // No run may start for a while: a short atom stream is offered and must
+  // stay untouched, and STATUS must stay in IDLE with nothing pending.
+  task automatic expect_no_run(logic [31:0] expected, string what);
+    logic [31:0] status;
+    core_quiet = 1'b1;
+    push_atoms(0, 2, 1);
+    repeat (400) @(posedge clk);
+    if (atom_queue.size() != 2) begin
+      report_error($sformatf("%s: a run started and took atoms", what));
+    end
+    read_status(status);
+    if (status !== expected) begin
+      report_error($sformatf("%s: STATUS reads %s, expected %s", what, status_text(status), status_text(expected)));
+    end
+    flush_atoms();
   endtask
 
   task automatic test_abort();
     logic [31:0] status;
+    int count;
+    int atoms_start;
+    string what;
+    count = atom_count[0];
     write_config(0);
 
     // nothing to abort
@@ -2085,12 +2213,66 @@ module pme_mesh_tb;
     abort_in(STATE_LOAD);
     abort_in(STATE_GATHER);
 
+    // in IDLE after a run, alone and together with RUN
     apb_write(ADDR_CTRL, CTRL_ABORT);
-    repeat (60) @(posedge clk);
-    read_status(status);
-    if (status[2:0] != STATE_IDLE || (status & (STATUS_FLAGS | 32'h8)) != expected_flags(END_DONE)) begin
-      report_error($sformatf("abort in IDLE after a run: STATUS reads %s", status_text(status)));
+    expect_no_run(expected_flags(END_DONE) | 32'(STATE_IDLE), "abort in IDLE after a run");
+    apb_write(ADDR_CTRL, CTRL_RUN | CTRL_ABORT);
+    expect_no_run(expected_flags(END_DONE) | 32'(STATE_IDLE), "RUN and ABORT together in IDLE");
+
+    // in the final CLEAR
+    start_run(0);
+    wait_results(0, "abort in the final CLEAR");
+    repeat (20) @(posedge clk);
+    apb_write(ADDR_CTRL, CTRL_ABORT);
+    wait_run_end(END_DONE, "abort in the final CLEAR");
+    runs_checked++;
+
+    // a pending command is withdrawn, also by RUN and ABORT together
+    for (int both = 0; both < 2; both++) begin
+      what = "abort with a command pending";
+      if (both != 0) begin
+        what = "RUN and ABORT together with a command pending";
+      end
+      start_run(0);
+      `WAIT_FOR(gridout_index >= 100, run_limit(0), "UNLOAD")
+      apb_write(ADDR_CTRL, CTRL_RUN);
+      read_status(status);
+      if (!status[STATUS_PENDING]) begin
+        report_error($sformatf("run command during UNLOAD: STATUS reads %s, expected PENDING", status_text(status)));
+      end
+      abort_run((both != 0) ? (CTRL_RUN | CTRL_ABORT) : CTRL_ABORT);
+      `WAIT_FOR(discard_countdown == 0, 100, "abort clean-up")
+      wait_run_end(END_ABORTED, what);
+      expect_no_run(expected_flags(END_ABORTED) | 32'(STATE_IDLE), what);
+      steady_streams();
+      run_case(0, "run after an abort with a command pending");
     end
+
+    // Abort of a framing drain. The rest of the late stream stays open and
+    // fails the next run.
+    atoms_start = atom_transfer_count;
+    push_atoms(0, 2 * (count + 3), 2 * (count + 3) - 1);
+    push_atoms(0, 2 * count, 2 * count - 1);
+    atom_stop_at = atoms_start + 2 * count + 2;
+    start_run(0, 1'b0);
+    `WAIT_FOR(atom_transfer_count >= atom_stop_at, run_limit(0), "the drain")
+    expect_drain(END_ATOM_FRAMING, "abort of a drain");
+    abort_run();
+    `WAIT_FOR(discard_countdown == 0, 100, "abort clean-up")
+    atom_stop_at = -1;
+    wait_idle(status, "abort of a drain");
+    if (!flags_match(status, END_DRAIN_ABORTED) && !flags_match(status, END_ATOM_FRAMING)) begin
+      report_error($sformatf("abort of a drain: STATUS reads %s, expected IDLE FAILED ATOM_FRAMING, ABORTED or not",
+                             status_text(status)));
+    end
+    start_run(0, 1'b0);
+    `WAIT_FOR(atom_queue.size() <= 2 * count, run_limit(0), "the rest of the late stream")
+    wait_run_end(END_ATOM_FRAMING, "run after the abort of a drain");
+    if (atom_queue.size() != 2 * count) begin
+      report_error($sformatf("abort of a drain: %0d beats of the next stream taken", 2 * count - atom_queue.size()));
+    end
+    drop_expectations();
+    run_case_queued(0, "second run after the abort of a drain");
 
     // abort in CLEAR after a core reset
     core_reset_assert();

@@ -37,8 +37,10 @@ package pme_mesh_tb_pkg;
   localparam int STATUS_ATOM_FRAMING = 6;
   localparam int STATUS_GRID_FRAMING = 7;
   localparam int STATUS_ABORTED      = 8;
+  localparam int STATUS_STALE_GRID   = 9;
 
-  localparam logic [31:0] STATUS_FLAGS = 32'h1F0;
+  localparam logic [31:0] STATUS_FLAGS = 32'h3F0;
+  localparam logic [31:0] STATUS_STALE = 32'h200;
 
   localparam logic [2:0] STATE_CLEAR  = 3'd0;
   localparam logic [2:0] STATE_IDLE   = 3'd1;
@@ -47,6 +49,7 @@ package pme_mesh_tb_pkg;
   localparam logic [2:0] STATE_WAIT   = 3'd4;
   localparam logic [2:0] STATE_LOAD   = 3'd5;
   localparam logic [2:0] STATE_GATHER = 3'd6;
+  localparam logic [2:0] STATE_DRAIN  = 3'd7;
 
   // stream sizes
   localparam int GRID_BEATS = 1024;
@@ -59,12 +62,14 @@ package pme_mesh_tb_pkg;
     logic [127:0] data;
   } beat_t;
 
-  // Expected STATUS flags after a run ends
+  // Expected STATUS flags after a run ends, STALE_GRID aside
   typedef enum int {
+    END_NONE,
     END_DONE,
     END_ATOM_FRAMING,
     END_GRID_FRAMING,
-    END_ABORTED
+    END_ABORTED,
+    END_DRAIN_ABORTED
   } run_end_t;
 
   function automatic string state_name(logic [2:0] state);
@@ -76,7 +81,7 @@ package pme_mesh_tb_pkg;
       STATE_WAIT:   return "WAIT";
       STATE_LOAD:   return "LOAD";
       STATE_GATHER: return "GATHER";
-      default:      return "?";
+      default:      return "DRAIN";
     endcase
   endfunction
 
@@ -97,6 +102,11 @@ package pme_mesh_tb_pkg;
       end
       END_ABORTED: begin
         flags[STATUS_FAILED] = 1'b1;
+        flags[STATUS_ABORTED] = 1'b1;
+      end
+      END_DRAIN_ABORTED: begin
+        flags[STATUS_FAILED] = 1'b1;
+        flags[STATUS_ATOM_FRAMING] = 1'b1;
         flags[STATUS_ABORTED] = 1'b1;
       end
     endcase
