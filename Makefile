@@ -14,6 +14,10 @@ OUT := build/$(LEVEL)
 CELLS := build/cells
 LEVEL_SETTINGS := flow/$(LEVEL).mk
 
+# A level's own clock-tree balancing script and its settings, if any
+CTS_BALANCE :=
+CTS_BALANCE_VARS :=
+
 include $(LEVEL_SETTINGS)
 
 export LEVEL OUT THREADS FLOW_HOME
@@ -23,7 +27,7 @@ export SDC := constraints/$(LEVEL).sdc
 export SOURCES BLACKBOX_MODULES BLACKBOX_PARAMETERS MACRO_LEFS MACRO_LIBS HARD_BLOCKS
 export SYNTH_VT SYNTH_DONT_USE FLOW_DONT_USE CLOCK_PERIOD TIE_HIGH TIE_LOW
 export PLACE_DENSITY MAX_UTILIZATION SCAN_CHAINS SCAN_AVOID_LAST TOP_ROUTING_LAYER
-export CTS_BUFFERS HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 FILL_CELLS
+export CTS_BUFFERS HOLD_MARGIN CTS_BALANCE $(CTS_BALANCE_VARS) ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 FILL_CELLS
 export CORNERS := SS FF
 
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
@@ -49,7 +53,7 @@ SYNTH_VARS := LEVEL SOURCES BLACKBOX_MODULES BLACKBOX_PARAMETERS MACRO_LIBS CLOC
   SYNTH_DONT_USE TIE_HIGH TIE_LOW
 GLOBAL_PLACE_VARS := $(COMMON_VARS) PLACE_DENSITY SCAN_CHAINS SCAN_AVOID_LAST
 PLACE_VARS := $(COMMON_VARS) MAX_UTILIZATION
-CTS_VARS := $(COMMON_VARS) CTS_BUFFERS HOLD_MARGIN MAX_UTILIZATION
+CTS_VARS := $(COMMON_VARS) CTS_BUFFERS HOLD_MARGIN MAX_UTILIZATION $(CTS_BALANCE_VARS)
 ROUTE_VARS := $(COMMON_VARS) ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 FILL_CELLS HOLD_MARGIN MAX_UTILIZATION
 FINAL_VARS := $(COMMON_VARS) FINAL_FROM
 ABSTRACT_VARS := $(COMMON_VARS) ABSTRACT_FROM CTS_BUFFERS
@@ -137,7 +141,7 @@ $(OUT)/placed.png: $(OUT)/placed.odb flow/picture.py
 
 cts: $(OUT)/cts.odb
 
-$(OUT)/cts.hash: $(OUT)/placed.odb flow/cts.tcl $(COMMON) $(BLOCK_LIBS) FORCE
+$(OUT)/cts.hash: $(OUT)/placed.odb flow/cts.tcl $(CTS_BALANCE) $(COMMON) $(BLOCK_LIBS) FORCE
 	$(call hash_inputs,$(CTS_VARS))
 
 $(OUT)/cts.odb: $(OUT)/cts.hash
@@ -192,7 +196,7 @@ gds: $(OUT)/final.gds $(OUT)/final.png
 
 $(OUT)/final.gds: $(OUT)/final.odb flow/stream.py $(STREAM_GDS)
 	klayout -zz -r flow/stream.py -rd tech_file=$(KIT)/KLayout/asap7.lyt -rd def_file=$(OUT)/final.def \
-	  -rd "lefs=$(PICTURE_LEFS)" -rd "gds=$(STREAM_GDS)" -rd top=$(LEVEL) -rd allow_empty='fake.*' \
+	  -rd "lefs=$(PICTURE_LEFS)" -rd "gds=$(STREAM_GDS)" -rd top=$(LEVEL) -rd "blocks=$(HARD_BLOCKS)" -rd allow_empty='fake.*' \
 	  -rd out=$@ > $(OUT)/logs/stream.log 2>&1 || { tail -n 20 $(OUT)/logs/stream.log; rm -f $@; exit 1; }
 	$(PYTHON_EXE) scripts/gds_cells.py --lists $(CELLS) $(addprefix --allow ,$(ALLOWED_MACROS)) $@ \
 	  > $(OUT)/reports/final_gds_cells.txt || { tail -n 5 $(OUT)/reports/final_gds_cells.txt; exit 1; }

@@ -163,6 +163,11 @@ dict for {macro entry} $candidates {
   puts "$macro on [$buffer getName], fed from [$best_feed getName]"
 }
 
+# A level's own balancing of the tree (CTS_BALANCE), before timing repair
+if {[info exists ::env(CTS_BALANCE)] && $::env(CTS_BALANCE) ne ""} {
+  source $::env(CTS_BALANCE)
+}
+
 # Timing with the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

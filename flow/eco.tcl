@@ -17,7 +17,10 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
+# Slew and capacitance are repaired with a margin: without one, grid_engine's
+# first ECO left 11 pins up to 4.2 ps over the 0.32 ns limit at FF in
+# signoff's timing (run grid_engine-signoff-1).
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 
@@ -50,6 +53,45 @@ foreach inst $changed {
 global_route -end_incremental
 filler_placement $::env(FILL_CELLS)
 global_connect
-detailed_route -save_guide_updates \
-  -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231), on a net
+# that the ECO didn't touch but whose old wires block a new cell's pins. The
+# wires of each such pin's net are destroyed too, and the route is run again.
+proc pin_net {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name"
+  }
+  return [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+}
+for {set attempt 1} {1} {incr attempt} {
+  set log $out/logs/eco_route_$attempt.log
+  set failed [catch {
+    tee -file $log [list detailed_route -save_guide_updates \
+      -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  } message]
+  if {!$failed} {
+    break
+  }
+  set f [open $log]
+  set text [read $f]
+  close $f
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$attempt >= 4 || ![llength $pins]} {
+    error "eco: detailed route failed on attempt $attempt: $message"
+  }
+  foreach {match pin} $pins {
+    set net [pin_net $pin]
+    puts "eco: no access point at $pin: wires of [$net getName] destroyed"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 write_db $out/eco.odb

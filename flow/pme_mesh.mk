@@ -28,8 +28,18 @@ SCAN_CHAINS := clk {16 17 18} apb_clk {19}
 SCAN_AVOID_LAST := *meta*
 
 # Clock tree and hold repair
+#
+# The tree's leaves are brought into one window by flow/pme_mesh/clock_balance.tcl
+# (its settings: half the window and a buffer's delay at SS on placement
+# parasitics, and the rounds).
 CTS_BUFFERS := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 HOLD_MARGIN := 15
+CTS_BALANCE := flow/pme_mesh/clock_balance.tcl
+BALANCE_HALF_WINDOW_PS := 40
+BALANCE_STEP_PS := 22
+BALANCE_ROUNDS := 4
+BALANCE_BUFFER := BUFx4_ASAP7_75t_L
+CTS_BALANCE_VARS := BALANCE_HALF_WINDOW_PS BALANCE_STEP_PS BALANCE_ROUNDS BALANCE_BUFFER
 
 # Routing
 TOP_ROUTING_LAYER := M7
@@ -37,8 +47,5 @@ ROUTE_ADJUSTMENT := 0.25
 ROUTE_ADJUSTMENT_M2 := 0.4
 FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-# Final database
-#
-# The top's ECO stage has not been run yet: its final database is taken from
-# the routed one.
-FINAL_FROM := routed
+# Final database, from the timing ECO on the routed database
+FINAL_FROM := eco

@@ -21,6 +21,7 @@ pme_mesh-place-4      placement        +6.4      0             -     -         -
 grid_engine-signoff-2 whole signoff    +4.1      0             +15.0 0         0    9,029
 pme_mesh-route-1      detailed route   -         -             +14.7 0         -    -
 pme_mesh-route-2      final (routed)   -25.1     -330          +2.0  0         0    -
+pme_mesh-signoff-1    whole signoff    -25.1     -330          +2.0  0         0    101,724
 ====================  ===============  ========  ============  ====  ========  ===  ===========
 
 Each run has a record beside this file, and ``*-place-*.png`` are the layout

@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Bump feed points of the top's supply nets for the IR-drop run, from the DEF's M9 straps."""
 
+# One VDD and one VSS bump every 50 um in each direction, each with a 16 um
+# pad over the M9 straps of its net.
+
 import argparse
 import re
 import sys
@@ -9,6 +12,8 @@ from pathlib import Path
 BEGIN = "# Bump feed points: written by scripts/bump_sources.py from the top's DEF, do not edit"
 END = "# End of bump feed points"
 PITCH_UM = 50.0
+PAD_UM = 16.0
+STRAP_UM = 1.6
 
 
 def straps(def_path, layer):
@@ -31,17 +36,29 @@ def straps(def_path, layer):
 
 
 def feed_points(stripes):
-    """One point every PITCH_UM along every strap that lies on the PITCH_UM grid in x."""
+    """Bumps one every PITCH_UM along the straps that lie on the PITCH_UM grid in x.
+
+    Each bump's pad (PAD_UM square) joins every strap of its net beneath it,
+    so it feeds the points along those straps that the pad covers, one a strap
+    width apart."""
     stripes = sorted(stripes)
     chosen = [stripes[0]]
     for stripe in stripes[1:]:
         if stripe[0] - chosen[-1][0] >= PITCH_UM - 1.0:
             chosen.append(stripe)
     points = []
+    half = PAD_UM / 2
     for x, low, high in chosen:
         y = low + PITCH_UM / 2
         while y < high:
-            points.append((x, round(y, 3)))
+            for strap_x, strap_low, strap_high in stripes:
+                if abs(strap_x - x) > half:
+                    continue
+                offset = -half + STRAP_UM / 2
+                while offset <= half - STRAP_UM / 2 + 1e-6:
+                    if strap_low + STRAP_UM / 2 <= y + offset <= strap_high - STRAP_UM / 2:
+                        points.append((strap_x, round(y + offset, 3)))
+                    offset += STRAP_UM
             y += PITCH_UM
     return points
 

@@ -349,6 +349,11 @@ module pme_mesh_tb;
   // Set when every valid and ready output must be low.
   bit core_quiet = 1'b0;
   bit x_check_enable = 1'b0;
+  // From power-up until the first reset reaches the core's registers (its
+  // synchroniser and the stages behind it, four clk edges; six are allowed),
+  // the outputs hold their power-up state and carry no beats.
+  bit power_up = 1'b1;
+  int power_up_reset_edges = 0;
   // Cycles left in which beats may still cross after a reset or abort.
   int discard_countdown = 0;
   bit discard_senders = 1'b0;
@@ -553,9 +558,18 @@ module pme_mesh_tb;
   int gridout_last_cycle = 0;
 
   always @(posedge clk) begin
+    if (power_up && !rst_n) begin
+      power_up_reset_edges++;
+      if (power_up_reset_edges >= 6) begin
+        power_up = 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
     int slot;
     logic [127:0] expected;
-    if (grid_out_valid && grid_out_ready) begin
+    if (grid_out_valid && grid_out_ready && !power_up) begin
       last_progress_cycle = cycle;
       if (gridout_plan.size() == 0) begin
         report_error($sformatf("grid_out beat %h with no run expecting one", grid_out_data));
@@ -625,7 +639,7 @@ module pme_mesh_tb;
     int slot;
     int beats;
     logic [127:0] expected;
-    if (result_valid && result_ready) begin
+    if (result_valid && result_ready && !power_up) begin
       last_progress_cycle = cycle;
       result_beat_count++;
       if (result_plan.size() == 0) begin
