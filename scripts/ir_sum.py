@@ -38,7 +38,8 @@ def read_level(folder, level):
     ir = report.get("checks", {}).get("ir")
     if not ir:
         raise ReportError(f"{path}: no ir check (not run: {', '.join(report.get('not_run', [])) or 'none'})")
-    if ir.get("status") not in ("pass", "fail"):
+    # An open check measured its drop too; a pending row only covers the miss
+    if ir.get("status") not in ("pass", "fail", "open"):
         raise ReportError(f"{path}: ir check has status {ir.get('status')!r}, so no drop was measured")
 
     # One item per supply net, whose text starts with the drop in percent
@@ -64,6 +65,8 @@ def read_level(folder, level):
     figures = dict(report.get("figures", {}))
     figures.update(ir.get("figures", {}))
     worst = figures.get("ir_drop_pct")
+    if isinstance(worst, dict):
+        worst = worst.get("value")
     if worst is None:
         raise ReportError(f"{path}: no ir_drop_pct figure")
     if abs(max(percent for percent, _ in drops.values()) - float(worst)) > 0.01:
@@ -90,11 +93,11 @@ def judge(folders):
 
 # Self-test on made-up reports
 
-def write_report(folder, level, items, worst, **changes):
+def write_report(folder, level, items, worst, status="pass", **changes):
     os.makedirs(folder, exist_ok=True)
     report = {"name": level, "top": level, "verdict": "PASS", "early": None,
               "figures": {"ir_drop_pct": worst},
-              "checks": {"ir": {"status": "pass", "figures": {"ir_drop_pct": worst},
+              "checks": {"ir": {"status": status, "figures": {"ir_drop_pct": {"value": worst}},
                                 "items": [{"name": name, "status": "pass", "text": text}
                                           for name, text in items], "notes": []}}}
     report.update(changes)
@@ -112,6 +115,9 @@ def self_test():
         ("unparsed text", good_block, 0.42, [("VDD", "1.31 %"), ("VSS", "drop unknown")], 1.31, {}, False),
         ("figure disagrees", good_block, 0.9, good_top, 1.31, {}, False),
         ("ir not run", good_block, 0.42, good_top, 1.31, {"checks": {}}, False),
+        ("top open within sum", good_block, 0.42, good_top, 1.31, {"status": "open"}, True),
+        ("top open over sum", good_block, 0.42, [("VDD", "9.17 %"), ("VSS", "7.49 %")], 9.17,
+         {"status": "open"}, False),
     ]
     passed = True
     with tempfile.TemporaryDirectory() as root:
