@@ -181,7 +181,8 @@ Layers and power grid
 
 Signals route on M2 to M7, and M8 and M9 carry power only. The grid repeats
 the partition's rails and M5 and M6 straps over the top's own rows, and adds
-M7 straps (0.544 um, 10.8 um pitch), M8 and M9 straps (1.6 um, 25 um pitch)
+M7 straps (0.544 um, 10.8 um pitch), M8 and M9 straps (2.0 um, the widest
+the kit allows, at 6.25 um pitch, eight to a bump pitch)
 and supply pins on M9. Over each engine the M7 straps drop vias onto the
 engine's M6 supply pins. Over each SRAM, M5 straps reach its M4 supply bars.
 The vias between M6 and M7 and between M7 and M8 are cut at 78 nm pitch and

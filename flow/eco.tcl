@@ -70,14 +70,53 @@ proc pin_net {name} {
   }
   return [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
 }
+# Signal nets named in the router's violation report
+proc drc_nets {report} {
+  set block [ord::get_db_block]
+  set f [open $report]
+  set text [read $f]
+  close $f
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $name in $report"
+    }
+    if {![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
 for {set attempt 1} {1} {incr attempt} {
   set log $out/logs/eco_route_$attempt.log
   set failed [catch {
     tee -file $log [list detailed_route -save_guide_updates \
-      -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+      -output_drc $out/reports/eco_drc.rpt -droute_end_iter 30 -verbose 1]
   } message]
   if {!$failed} {
-    break
+    # A route that ends with violations is run again with the wires of each
+    # net in a violation destroyed: grid_engine's second ECO (211 hold
+    # buffers) ended with 62 shorts and spacing markers on M2 between new
+    # buffers' nets and old wires, which 60 more iterations did not move.
+    set nets [drc_nets $out/reports/eco_drc.rpt]
+    if {![llength $nets]} {
+      break
+    }
+    if {$attempt >= 4} {
+      puts "eco: [llength $nets] nets still in router violations after $attempt routes"
+      break
+    }
+    foreach net $nets {
+      puts "eco: in a router violation: wires of [$net getName] destroyed"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    continue
   }
   set f [open $log]
   set text [read $f]

@@ -13,11 +13,10 @@ BEGIN = "# Bump feed points: written by scripts/bump_sources.py from the top's D
 END = "# End of bump feed points"
 PITCH_UM = 50.0
 PAD_UM = 16.0
-STRAP_UM = 1.6
 
 
 def straps(def_path, layer):
-    """{net: [(x_um, y_low_um, y_high_um)]} of the vertical stripes on one layer."""
+    """{net: [(x_um, y_low_um, y_high_um, width_um)]} of the vertical stripes on one layer."""
     text = Path(def_path).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     section = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M)
@@ -26,12 +25,13 @@ def straps(def_path, layer):
     found = {}
     for block in re.split(r"\n\s*- ", section.group(0))[1:]:
         net = block.split()[0]
-        for x0, y0, x1, y1 in re.findall(
-                rf"{layer} \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", block):
+        for width, x0, y0, x1, y1 in re.findall(
+                rf"{layer} (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", block):
             x1 = x0 if x1 == "*" else x1
             y1 = y0 if y1 == "*" else y1
             if x0 == x1:
-                found.setdefault(net, []).append((int(x0) / units, int(y0) / units, int(y1) / units))
+                found.setdefault(net, []).append(
+                    (int(x0) / units, int(y0) / units, int(y1) / units, int(width) / units))
     return found
 
 
@@ -48,17 +48,17 @@ def feed_points(stripes):
             chosen.append(stripe)
     points = []
     half = PAD_UM / 2
-    for x, low, high in chosen:
+    for x, low, high, _ in chosen:
         y = low + PITCH_UM / 2
         while y < high:
-            for strap_x, strap_low, strap_high in stripes:
+            for strap_x, strap_low, strap_high, width in stripes:
                 if abs(strap_x - x) > half:
                     continue
-                offset = -half + STRAP_UM / 2
-                while offset <= half - STRAP_UM / 2 + 1e-6:
-                    if strap_low + STRAP_UM / 2 <= y + offset <= strap_high - STRAP_UM / 2:
+                offset = -half + width / 2
+                while offset <= half - width / 2 + 1e-6:
+                    if strap_low + width / 2 <= y + offset <= strap_high - width / 2:
                         points.append((strap_x, round(y + offset, 3)))
-                    offset += STRAP_UM
+                    offset += width
             y += PITCH_UM
     return points
 
