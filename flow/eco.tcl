@@ -22,7 +22,11 @@ global_route -start_incremental
 # signoff's timing (run grid_engine-signoff-1).
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+# Hold is repaired to the ECO's own margin (ECO_HOLD_MARGIN), which a level
+# may set below the tree's: at grid_engine's margin of 15 ps the second ECO
+# added 211 hold buffers to a block whose worst hold was +8.9 ps, and 60 of
+# their nets kept router violations through every reroute.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -34,7 +38,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] new or resized cells"
+# New and resized cells keep a site free on each side: placed flush between
+# locked cells, 62 of grid_engine's ECO buffers (BUFx2 beside its neighbours'
+# pins) left M2 shorts and spacing markers that no reroute removed.
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
@@ -54,83 +67,33 @@ global_route -end_incremental
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-# The router can stop on a pin without an access point (DRT-1231), on a net
-# that the ECO didn't touch but whose old wires block a new cell's pins. The
-# wires of each such pin's net are destroyed too, and the route is run again.
-proc pin_net {name} {
-  set block [ord::get_db_block]
-  set slash [string last / $name]
-  set inst_name [string range $name 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco: no instance $inst_name"
-  }
-  return [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-}
-# Signal nets named in the router's violation report
-proc drc_nets {report} {
-  set block [ord::get_db_block]
-  set f [open $report]
-  set text [read $f]
-  close $f
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "eco: no net $name in $report"
-    }
-    if {![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-for {set attempt 1} {1} {incr attempt} {
-  set log $out/logs/eco_route_$attempt.log
-  set failed [catch {
-    tee -file $log [list detailed_route -save_guide_updates \
-      -output_drc $out/reports/eco_drc.rpt -droute_end_iter 30 -verbose 1]
-  } message]
-  if {!$failed} {
-    # A route that ends with violations is run again with the wires of each
-    # net in a violation destroyed: grid_engine's second ECO (211 hold
-    # buffers) ended with 62 shorts and spacing markers on M2 between new
-    # buffers' nets and old wires, which 60 more iterations did not move.
-    set nets [drc_nets $out/reports/eco_drc.rpt]
-    if {![llength $nets]} {
-      break
-    }
-    if {$attempt >= 4} {
-      puts "eco: [llength $nets] nets still in router violations after $attempt routes"
-      break
-    }
-    foreach net $nets {
-      puts "eco: in a router violation: wires of [$net getName] destroyed"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    continue
-  }
+# The route must end clean. On grid_engine it did not: the incremental route
+# stopped with DRT-1231 on a pin that the ECO didn't touch, with 43 markers
+# left, and a full reroute of every signal net from the kept guides ended with
+# the same 43. The stage then fails rather than write a database with markers.
+
+# Markers at the end of a route, from the router's last count in its log
+proc drc_count {log} {
   set f [open $log]
   set text [read $f]
   close $f
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempt >= 4 || ![llength $pins]} {
-    error "eco: detailed route failed on attempt $attempt: $message"
+  set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+  if {![llength $counts]} {
+    return -1
   }
-  foreach {match pin} $pins {
-    set net [pin_net $pin]
-    puts "eco: no access point at $pin: wires of [$net getName] destroyed"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  return [lindex $counts end]
+}
+
+set log $out/logs/eco_route.log
+set failed [catch {
+  tee -file $log [list detailed_route -save_guide_updates \
+    -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+} message]
+set markers [drc_count $log]
+if {$failed} {
+  error "eco: the route stopped: $message ($markers markers at its last count)"
+}
+if {$markers != 0} {
+  error "eco: the route ended with $markers markers"
 }
 write_db $out/eco.odb

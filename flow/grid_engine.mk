@@ -29,6 +29,9 @@ SCAN_AVOID_LAST := *meta*
 # Clock tree and hold repair
 CTS_BUFFERS := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 HOLD_MARGIN := 15
+# ECO: hold to 5 ps, the margin that flat timing across the hierarchy takes
+# from a block's hold ('signoff help closing': 4 to 6 ps)
+ECO_HOLD_MARGIN := 5
 
 # Routing
 TOP_ROUTING_LAYER := M6
@@ -36,5 +39,10 @@ ROUTE_ADJUSTMENT := 0.25
 ROUTE_ADJUSTMENT_M2 := 0.4
 FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-# Final database, from the ECO stage
-FINAL_FROM := eco
+# Final database, from the routed database
+#
+# The ECO stage (make eco) runs but its route does not close: with 16 new or
+# resized cells both the incremental route and a full reroute from the kept
+# guides end with 43 router markers spread over the block, where the routed
+# database has none. Until that is found, the routed database is final.
+FINAL_FROM := routed

@@ -34,6 +34,10 @@ SCAN_AVOID_LAST := *meta*
 # parasitics, and the rounds).
 CTS_BUFFERS := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 HOLD_MARGIN := 15
+# ECO: hold to 5 ps on the routed top, which the tree and the route left
+# with their 15 ps margin: each new cell on a routed level risks its router
+# (grid_engine's ECO at 15 ps added 211 buffers and left router markers)
+ECO_HOLD_MARGIN := 5
 CTS_BALANCE := flow/pme_mesh/clock_balance.tcl
 BALANCE_HALF_WINDOW_PS := 40
 BALANCE_STEP_PS := 22
