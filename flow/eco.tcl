@@ -16,6 +16,12 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+# The route stage's layer adjustments, which the incremental global route
+# went without before. In grid_engine's failed ECO routes, 34 of the 43
+# markers lay on nets that the ECO had changed and routed with such guides;
+# whether the adjustments alone cure that has not been run.
+set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 global_route -start_incremental
 # Slew and capacitance are repaired with a margin: without one, grid_engine's
 # first ECO left 11 pins up to 4.2 ps over the 0.32 ns limit at FF in
