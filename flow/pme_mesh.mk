@@ -51,5 +51,9 @@ ROUTE_ADJUSTMENT := 0.25
 ROUTE_ADJUSTMENT_M2 := 0.4
 FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-# Final database, from the timing ECO on the routed database
-FINAL_FROM := eco
+# Final database, from the routed database
+#
+# The ECO stage runs on its own (make eco): on grid_engine its route did not
+# close (run grid_engine-route-2), and the top's final database does not wait
+# for it.
+FINAL_FROM := routed
