@@ -49,4 +49,10 @@ DRC, LVS                 clean              clean
 The mutation check passes at 90% of the full draw (27 of 30) and 85% of the
 control draw (17 of 20, one more found equivalent by the tool). Six mutants
 survive: 4, 6 and 27 of the full draw and 93, 105 and 110 of the control
-draw. Each needs a better test.
+draw. The bench drives the partition only through the top's ports, and the
+testbench's README lists each of the six with the reason that no run at those
+ports can tell it apart. For 4, 6, 27 and 93 a side-by-side simulation of the
+plain and mutated partition (top-like stimulus, three seeds, every output in
+every cycle; kept outside the project) showed no difference on any valid
+beat; that simulation is evidence, not a proof. 105 and 110 were not
+simulated so.
