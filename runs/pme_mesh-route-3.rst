@@ -68,6 +68,29 @@ final database.
    FIGURE core_utilisation_pct 74.82
    FIGURE channel_um[u_engine0:u_engine1] 11.976
 
+Signoff on this database
+------------------------
+
+``signoff run signoff/pme_mesh.toml --only
+parasitics,slack,clocks,electrical,power,ir,routing -j 4`` (not a whole run;
+drc, lvs and the function checks left out). Of the groups that had reported
+when this record was written:
+
+.. code-block:: none
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        33 of 36 items passed
+           fail setup/func/SS: -0.010648 ns, 4 of 31343 endpoints miss, by 0.01994 ns in all
+           fail hold/func/FF: -0.002212 ns, gin_data[21]$_DFFE_PP_/QN to u_frame_transform.u_former.op[4]$_DFF_P_/SI
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 112 pins over; worst _090773_/Y 0.4287 ns (at most 0.32)
+           fail slew/func/FF: 48 pins over; worst _118427_/B 0.3771 ns (at most 0.32)
+   PASS  power        4 of 4 items passed
+
+Signoff's setup figure equals the flow's (-10.6 ps). The hold misses are on
+scan-in pins. The ECO stage repairs slew with a 20% margin and setup, and
+its database routed clean, but it is not in this final database.
+
 .. image:: pme_mesh-route-3.png
    :width: 480
    :alt: routed pme_mesh: atom store in the west column, four engines around the spine
