@@ -86,8 +86,15 @@ when this record was written:
            fail slew/func/SS: 112 pins over; worst _090773_/Y 0.4287 ns (at most 0.32)
            fail slew/func/FF: 48 pins over; worst _118427_/B 0.3771 ns (at most 0.32)
    PASS  power        4 of 4 items passed
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/TT: 64.758 ps (at most 60), u_spline_unit.g_point[4].g_order[1].sum[0][76]$_DFFE_PP_/CLK;
+                3 of 14618 pins over
 
-Signoff's setup figure equals the flow's (-10.6 ps). The hold misses are on
+Signoff's setup figure equals the flow's (-10.6 ps). The port registers now
+pass their skew item (79.8 ps from the mean in pme_mesh-signoff-1), and the
+clock slew is 64.8 ps on three pins (154 ps before). The ir and routing
+groups had not reported when this record was written, so the new grid's
+drop is not measured yet. The hold misses are on
 scan-in pins. The ECO stage repairs slew with a 20% margin and setup, and
 its database routed clean, but it is not in this final database.
 
