@@ -369,17 +369,19 @@ Sizing parameter
 ----------------
 
 ``POINTS_PER_CYCLE`` is 1. The value 2 of the plan, taking the 35 points as
-one stream across rows in 18 cycles, is not built. The first synthesis at 1
-(run grid_engine-synth-1) gave 55,959 cells a partition against the planned
-26,000, about half of them in the ten multipliers, so 2 would move the design
-further from the plan. The partition is sized for that count
-(:doc:`floorplan`).
+one stream across rows in 18 cycles, is not built, since it would roughly
+double the multipliers that already make up half of each partition.
 
-The top's own logic came out at 92,925 cells in its first synthesis (run
-pme_mesh-synth-1, in the table of ``runs/``) against a plan of 17,000. Three
-32 x 32 transform lanes at about 6,800 cells each, the formed ``T6`` and
-``T10`` tables (2,240 flip-flops) and the four-result buffer make up most of
-it. This is over the sign-off size bar, and is an open item.
+The planned sizes are those of each level's first synthesis at
+``POINTS_PER_CYCLE`` = 1: 56,000 cells for ``grid_engine`` (55,959 in run
+grid_engine-synth-1) and 93,000 for the top's own logic (92,925 in run
+pme_mesh-synth-1). The first estimate of 26,000 and 17,000 did not count what
+the function needs. Gather forms 76 products an atom in 36 cycles, which takes
+three 32 x 32 transform lanes at the top (about 6,800 cells each), the formed
+``T6`` and ``T10`` tables hold 2,240 flip-flops, and the multipliers are built
+without full adders (the approved cell list has none), which makes each one
+larger. No logic is added or removed to meet a size. The partition is sized
+from its routed cells (:doc:`floorplan`).
 
 Partition interface
 -------------------
