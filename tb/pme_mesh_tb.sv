@@ -1194,7 +1194,14 @@ module pme_mesh_tb;
   task automatic test_workload();
     logic [31:0] status;
     int count;
-    real spread;
+    int reference_count;
+    int spread_step;
+    int gather_step;
+    int reference_spread_step;
+    int reference_gather_step;
+    int first_beat;
+    bit measured;
+    real accept;
     real gather;
     real idle_start;
     int grid_in_start;
@@ -1237,26 +1244,20 @@ module pme_mesh_tb;
                              grid_in_last_cycle - grid_in_first_cycle + 1));
     end
 
-    // throughput between the 64th and the 448th atom
+    // port rates between the 64th and the 448th atom
+    measured = 1'b0;
     if (count < 448 || atom_transfer_cycle.size() < 2 * count || result_beat4_cycle.size() < count) begin
       report_error($sformatf("workload case has %0d atoms, the figures need 448 or more", count));
     end else begin
-      spread = real'(atom_transfer_cycle[2 * 447 + 1] - atom_transfer_cycle[2 * 63 + 1]) / 384.0;
+      measured = 1'b1;
+      accept = real'(atom_transfer_cycle[2 * 447 + 1] - atom_transfer_cycle[2 * 63 + 1]) / 384.0;
       gather = real'(result_beat4_cycle[447] - result_beat4_cycle[63]) / 384.0;
-      $display("FIGURE spread_cycles_per_atom %0.3f", spread);
+      $display("FIGURE spread_accept_cycles_per_atom %0.3f", accept);
       $display("FIGURE gather_cycles_per_atom %0.3f", gather);
-      $display("FIGURE bench_spread_cycles_per_atom %0.3f", spread);
-      $display("FIGURE bench_gather_cycles_per_atom %0.3f", gather);
       $display("FIGURE load_start_ns %0.3f", atom_transfer_time[2 * 63 + 1]);
       $display("FIGURE load_end_ns %0.3f", atom_transfer_time[2 * 447 + 1]);
-
-      // The port rates above only show how fast atoms are taken in and
-      // results given out. The steps as a whole are measured here.
-      note($sformatf("first atom to first grid beat %0d cycles (%0.2f an atom), last potential beat to last result %0d cycles (%0.2f an atom)",
-                     gridout_first_cycle - atom_transfer_cycle[0],
-                     real'(gridout_first_cycle - atom_transfer_cycle[0]) / real'(count),
-                     result_beat4_cycle[count - 1] - grid_in_last_cycle,
-                     real'(result_beat4_cycle[count - 1] - grid_in_last_cycle) / real'(count)));
+      spread_step = gridout_first_cycle - atom_transfer_cycle[0];
+      gather_step = result_beat4_cycle[count - 1] - grid_in_last_cycle;
     end
 
     // idle window with the clock running
@@ -1268,6 +1269,32 @@ module pme_mesh_tb;
     read_status(status);
     if (status[2:0] != STATE_IDLE || !flags_match(status, END_DONE)) begin
       report_error($sformatf("after the idle window STATUS reads %s", status_text(status)));
+    end
+
+    // Reference run for the spread rate. Atoms are taken twice as fast as the
+    // engines spread them, and SPREAD also holds the table setup and the
+    // pipeline's fill and drain, which no port shows apart. Those are the same
+    // in every run, so the difference of two runs' SPREAD lengths, first atom
+    // beat to first grid beat, gives the engines' cycles per atom.
+    reference_count = atom_count[1];
+    first_beat = atom_transfer_cycle.size();
+    write_config(1);
+    run_case(1, "reference run");
+    if (measured) begin
+      if (reference_count >= count || atom_transfer_cycle.size() < first_beat + 2 * reference_count
+          || result_beat4_cycle.size() < count + reference_count) begin
+        report_error($sformatf("reference run of %0d atoms does not give the spread rate", reference_count));
+      end else begin
+        reference_spread_step = gridout_first_cycle - atom_transfer_cycle[first_beat];
+        reference_gather_step = result_beat4_cycle[count + reference_count - 1] - grid_in_last_cycle;
+        $display("FIGURE spread_cycles_per_atom %0.3f",
+                 real'(spread_step - reference_spread_step) / real'(count - reference_count));
+        note($sformatf("first atom to first grid beat %0d cycles for %0d atoms (%0.2f an atom), %0d for %0d",
+                       spread_step, count, real'(spread_step) / real'(count), reference_spread_step, reference_count));
+        note($sformatf("last potential beat to last result %0d cycles for %0d atoms (%0.2f an atom), %0d for %0d, %0.3f an atom between them",
+                       gather_step, count, real'(gather_step) / real'(count), reference_gather_step, reference_count,
+                       real'(gather_step - reference_gather_step) / real'(count - reference_count)));
+      end
     end
   endtask
 
@@ -2524,8 +2551,7 @@ module pme_mesh_tb;
     $display("test %s, cases %s and %s, seed %0d, clk %0.3f ns, apb_clk %0.4f ns from %0.3f ns",
              test_name, case_name[0], case_name[1], seed, period_ns, apb_period_ns, apb_phase_ns);
     load_case(0);
-    if (test_name != "workload" && test_name != "core_reset" && test_name != "apb_reset"
-        && test_name != "abort") begin
+    if (test_name != "core_reset" && test_name != "apb_reset" && test_name != "abort") begin
       load_case(1);
     end
 
