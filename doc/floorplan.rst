@@ -16,29 +16,27 @@ Size
 ~~~~
 
 The partition is sized for 52% utilisation after routing, counting cells,
-taps and macros over the core. We start from the synthesized netlist, add the
-scan flops and then the growth that the clock tree, hold buffers and timing
-repair bring. Past ASAP7 blocks grew 8 to 24% from the scan netlist to routing,
-more the further timing was missed, and we assume 20% because the first
-placement still misses by a few tens of picoseconds.
+taps and register files over the core, with 50 to 54% allowed. The first
+outline was sized before any routing, from the synthesized netlist, the scan
+flops and an assumed 20% growth, and came out at 45.7% once routed (run
+grid_engine-route-3), because the flow grew the cells by only 4.2% from
+placement to routing. The outline is now sized from that routed database.
 
 =====================================  ============  ==========================
 item                                   area (um2)    source
 =====================================  ============  ==========================
-standard cells after synthesis          7,065         run grid_engine-synth-1
-scan flops (6,697 x 0.073 um2 more)     489           SDFHx1 against DFFHQNx1
-growth to routing, 20%                  1,511         assumed
+standard cells and taps at routing      7,913         run grid_engine-route-3
 four register files                     1,124         8.36 x 33.6 um each
-taps and end caps                       73            2,520 cells of 0.029 um2
-total at routing                        10,262
-core at 52%                             19,735
+total at routing                        9,037         run grid_engine-route-3
+core at 52%                             17,379
 =====================================  ============  ==========================
 
-A 3:2 rectangle of that area is 172 x 115 um. The core is 172.152 x 114.75 um
-(3,188 sites by 425 rows) and the die adds a 1.08 um margin on every side, so
-the die is 174.312 x 116.91 um. The plan's 127 x 85 um assumed 26,000 cells.
-Synthesis gave 55,959 cells (6,697 flops, 21,617 AO/OA gates, 7,107 XOR and
-XNOR gates), so the partition is 1.8 times the planned area.
+A 3:2 rectangle of that area is 161.5 x 107.6 um. The core is 161.568 x
+107.73 um (2,992 sites by 399 rows) and the die adds a 1.08 um margin on every
+side, so the die is 163.728 x 109.89 um (17,992 um2). The first outline was
+172.152 x 114.75 um of core. Synthesis gave 55,959 cells (6,697 flops, 21,617
+AO/OA gates, 7,107 XOR and XNOR gates), which is the partition's planned size
+of 56,000 cells.
 
 Register files
 ~~~~~~~~~~~~~~
@@ -108,15 +106,15 @@ so each chain inverts at every stage.
 Placement result
 ~~~~~~~~~~~~~~~~
 
-==============================  ==================
-figure (run grid_engine-place-1)  value
-==============================  ==================
-logic cells                      59,081
-utilisation (cells and macros)   47%
-worst setup slack at SS          -24.1 ps
-total negative slack at SS       -1,790 ps
-SLVT share of cells              19.5%
-==============================  ==================
+==================================  ==================
+figure (run grid_engine-place-1)    value
+==================================  ==================
+logic cells                         59,081
+utilisation (cells and macros)      47%
+worst setup slack at SS             -24.1 ps
+total negative slack at SS          -1,790 ps
+SLVT share of cells                 19.5%
+==================================  ==================
 
 pme_mesh
 --------
@@ -301,7 +299,7 @@ the level's settings in ``flow/LEVEL.mk`` to this document:
 rule                       grid_engine                         pme_mesh
 =========================  ==================================  ==========================
 aspect ratio               1.5 within 0.1                      4:3 within 0.2
-utilisation at placement   at most 48.1% (52% less 8% growth)  rows at most 50%
+utilisation at placement   at most 51.8% (54% / 1.042)         rows at most 50%
 pin sides and layers       south, M5, ``clk`` within 1 um      west and east on M4,
                            of the middle                       south on M5
 macros                     four, two MY and two R0, flush      two SRAMs (MY, R180) flush

@@ -30,6 +30,7 @@ grid_engine-route-3   final (routed)   +28.3     0             +10.6 0         0
 grid_engine-signoff-4 whole signoff    +28.3     0             +9.0  0         0    9,037
 grid_engine-signoff-5 whole signoff    +28.3     0             +9.0  0         0    9,037
 pme_mesh-route-4      whole signoff    -1.1      -1.7          -12.0 0         0    102,155
+grid_engine-signoff-6 whole signoff    +7.9      0             +0.3  0         0    9,063
 ====================  ===============  ========  ============  ====  ========  ===  ===========
 
 Each run has a record beside this file, and ``*-place-*.png`` are the layout

@@ -14,7 +14,7 @@ KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7
 TARGETS = {
     "grid_engine": {
         "aspect": (1.5, 0.1),
-        "placed_utilisation_pct": 52.0 / 1.08,
+        "placed_utilisation_pct": 54.0 / 1.042,
         "pin_sides": {"*": "south"},
         "pin_layers": {"*": "M5"},
         "clock_pin_centred": "clk",

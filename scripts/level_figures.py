@@ -12,12 +12,14 @@ import check_floorplan  # noqa: E402
 
 MAX_SLVT_PCT = 35.0
 TARGET_UTILISATION_PCT = {"grid_engine": 52.0}
+# Range that the routed partition must meet, around the target
+ROUTED_UTILISATION_PCT = {"grid_engine": (50.0, 54.0)}
 HARD = {"grid_engine": ("fakeregfile_128x64",), "pme_mesh": ("fakeram7_256x256", "grid_engine")}
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 ROW_HEIGHT = 0.27
 
 
-def figures(level, layout, sizes):
+def figures(level, layout, sizes, routed=None):
     """Figures of one layout, and the rules they break."""
     results, failures, notes = [], [], []
     components = layout["components"].values()
@@ -49,6 +51,14 @@ def figures(level, layout, sizes):
     if target:
         results.append(("core_utilisation_target_pct", target))
         notes.append(f"core utilisation {utilisation:.1f}% against the {target:.0f}% target after routing")
+
+    # The range binds once the layout is routed, which is when fill is in
+    if routed is None:
+        routed = any(c["master"].startswith("FILLER") for c in components)
+    if routed and level in ROUTED_UTILISATION_PCT:
+        low, high = ROUTED_UTILISATION_PCT[level]
+        if not low <= utilisation <= high:
+            failures.append(f"core utilisation {utilisation:.1f}% outside {low:.0f} to {high:.0f}% after routing")
 
     # Channels between side-by-side hard instances of the top, and the spine between the rows
     if level == "pme_mesh":
@@ -82,7 +92,8 @@ def print_figures(results, failures, notes):
 
 
 def inject(level, layout, sizes):
-    """SLVT raised to 40% of the logic cells and, at the top, one channel widened by 3 um: both must fail."""
+    """SLVT raised to 40% of the logic cells, the partition's core taken 12% wider as if routed, and at the
+    top one channel widened by 3 um: each must fail."""
     bad = copy.deepcopy(layout)
     logic = [c for c in bad["components"].values()
              if re.search(r"_ASAP7_75t_(R|L)$", c["master"]) and not c["master"].startswith(PHYSICAL)]
@@ -94,11 +105,16 @@ def inject(level, layout, sizes):
         if candidate in sizes:
             component["master"] = candidate
     expected = ["SLVT share"]
+    routed = None
+    if level in ROUTED_UTILISATION_PCT:
+        bad["rows"] = [(x, y, width * 1.12) + tuple(rest) for x, y, width, *rest in bad["rows"]]
+        routed = True
+        expected.append("core utilisation")
     if level == "pme_mesh":
         bad["components"]["u_engine1"]["x"] += 3.0
         bad["components"]["u_engine3"]["x"] += 3.0
         expected.append("between u_engine0 and u_engine1")
-    results, failures, notes = figures(level, bad, sizes)
+    results, failures, notes = figures(level, bad, sizes, routed)
     print_figures(results, failures, notes)
     caught = all(any(word in f for f in failures) for word in expected)
     print(f"inject: {'PASS, every injected fault failed' if caught else 'FAIL, an injected fault passed'}")

@@ -12,8 +12,8 @@ read_constraints
 #
 # The size is derived in doc/floorplan.rst.
 
-set die_width 174.312
-set die_height 116.91
+set die_width 163.728
+set die_height 109.89
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
