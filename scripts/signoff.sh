@@ -26,15 +26,50 @@ step() {
   fi
 }
 
-# partition: layout, views, then its own signoff run
-step grid_engine_gds make gds LEVEL=grid_engine
+# A step in the background, collected later with its result
+declare -A background_pid
+background() {
+  local name=$1
+  shift
+  (
+    start=$SECONDS
+    if "$@" > "build/signoff-logs/$name.log" 2>&1; then
+      echo "PASS $((SECONDS - start))"
+    else
+      echo "FAIL $((SECONDS - start))"
+    fi > "build/signoff-logs/$name.status"
+  ) &
+  background_pid[$name]=$!
+}
+
+collect() {
+  local name=$1 verdict="" seconds=0
+  wait "${background_pid[$name]}"
+  read -r verdict seconds < "build/signoff-logs/$name.status" 2> /dev/null
+  if [[ $verdict == PASS ]]; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name (${seconds:-0} s), last lines of build/signoff-logs/$name.log:"
+    tail -n 15 "build/signoff-logs/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# Thread counts are pinned so that a run repeats exactly. The partition's
+# signoff run (4 jobs) goes beside the top's layout (8 threads).
+
+# partition: layout and views, then its own signoff run beside the top
+step grid_engine_gds make gds LEVEL=grid_engine THREADS=8
 step grid_engine_views make abstract LEVEL=grid_engine
-step grid_engine_signoff signoff run signoff/grid_engine.toml -j 4 --out build/signoff/grid_engine
+background grid_engine_signoff signoff run signoff/grid_engine.toml -j 4 --out build/signoff/grid_engine
 
 # top
-step pme_mesh_gds make gds LEVEL=pme_mesh
+step pme_mesh_gds make gds LEVEL=pme_mesh THREADS=8
 step bump_points python3 scripts/bump_sources.py build/pme_mesh/final.def signoff/pme_mesh.toml --check
-step pme_mesh_signoff signoff run signoff/pme_mesh.toml -j 4 --out build/signoff/pme_mesh
+collect grid_engine_signoff
+step pme_mesh_signoff signoff run signoff/pme_mesh.toml -j 8 --out build/signoff/pme_mesh
 
 # own checks on the final databases and netlists
 step scan_shift_grid_engine make scan-shift LEVEL=grid_engine CHECK_STAGE=final
