@@ -126,7 +126,7 @@ The top is a west-to-east spine with two engines north and two south of it.
 ``u_engine0`` (NW) and ``u_engine1`` (NE) stand in R0 with their pins on
 their south edge, ``u_engine2`` (SW) and ``u_engine3`` (SE) are mirrored (MX)
 so that their pins face north. Every engine therefore has its pins on the
-spine. The west and east engines are 11.976 um apart.
+spine. The west and east engines are 12.0 um apart.
 
 The two ``fakeram7_256x256`` of the atom store are 84 um tall and can't stand
 in the spine, and a FinFET bit cell must not be turned by 90 degrees. They
@@ -142,20 +142,21 @@ end.
 =========================  ======  ===================
 instance                   orient  lower left (um)
 =========================  ======  ===================
-``u_engine0``              R0      54.432, 198.180
-``u_engine1``              R0      240.720, 198.180
+``u_engine0``              R0      54.432, 191.160
+``u_engine1``              R0      230.160, 191.160
 ``u_engine2``              MX      54.432, 1.080
-``u_engine3``              MX      240.720, 1.080
-atom store 0 (north)       MY      1.080, 198.180
-atom store 1 (south)       R180    1.080, 33.984
+``u_engine3``              MX      230.160, 1.080
+atom store 0 (north)       MY      1.080, 191.136
+atom store 1 (south)       R180    1.080, 26.904
 =========================  ======  ===================
 
 Size
 ~~~~
 
 The width adds up from the west: the 1.08 um margin, the SRAM (33.25 um), the
-read channel (20 um), two engines (174.312 um each) with the 12 um channel
-between them, the port column (20 um) and the east margin, 436.32 um in all.
+read channel (20 um), two engines (163.728 um each) with the 12 um channel
+between them, the port column (20 um) and the east margin, 415.152 um in all.
+The height is the two engines (109.89 um each), the spine and the margins.
 
 The spine height comes from the nets that cross it lengthwise. About 780 nets
 run between the spine's west end, its centre and the east engines' pins. They
@@ -165,8 +166,10 @@ tracks per um and a spine of at least 43 um. The spine also holds most of the
 top's own logic. Synthesis of the top (run pme_mesh-synth-1) gave 93,377
 cells, 12,046 um2 of them standard cells, against the planned 17,000 cells.
 With its 14,756 scan flops that is 13,123 um2, and a spine of 80 um leaves
-49,233 um2 outside the macros, so the top's own logic starts at 27% of it.
-The die is 436.32 x 316.17 um (1.38:1, near 4:3), and the core is 136,331 um2.
+46,331 um2 outside the macros, so the top's own logic starts at 28% of it.
+The die is 415.152 x 302.13 um (1.37:1, near 4:3), and the core is 123,885 um2.
+The outline follows the partition's, which was made 6% narrower and 6%
+lower for its 52% utilisation; the first outline was 436.32 x 316.17 um.
 
 Pins
 ~~~~
@@ -182,7 +185,7 @@ Layers and power grid
 
 Signals route on M2 to M7, and M8 and M9 carry power only. The grid repeats
 the partition's rails and M5 and M6 straps over the top's own rows, and adds
-M7 straps in VSS and VDD pairs (0.544 um each, 0.1 um apart, 5.48 um pitch),
+M7 straps in VSS and VDD pairs (0.544 um each, 0.1 um apart, 5.168 um pitch),
 M8 and M9 straps (2.0 um, the widest the kit allows, at 5.0 um pitch, ten to
 a bump pitch) and supply pins on M9. Over each engine the M7 straps drop vias
 onto the engine's M6 supply pins. Over each SRAM, M5 straps reach its M4
@@ -195,10 +198,10 @@ above M6.
 The static IR-drop analysis enters a block's current at the middle of each of
 its supply pins, so each engine's 60 mW comes in along its vertical centre
 line and the M6 pins carry it sideways to the nearest M7 straps. The M7 pitch
-is a 34th of the 186.288 um between the west and east engines' centres, and
-its offset puts the gap of one pair on the west engines' centre line, so that
-one pair straddles every engine's centre (within 0.032 um for the east
-engines). OpenROAD's PSM on the floorplan, with the engines at 60 mW, the
+is a 34th of the 175.728 um between the west and east engines' centres
+(5.168 um, 5.48 um on the first outline), and its offset puts the gap of one
+pair on the west engines' centre line, so that one pair straddles every
+engine's centre. The table below was run on the first outline. OpenROAD's PSM on the floorplan, with the engines at 60 mW, the
 SRAMs at 6 mW, the top's own 46 mW spread over its tap cells and signoff's
 feed points, gave these drops at the engines (worst of the four):
 

@@ -30,8 +30,9 @@ SCAN_AVOID_LAST := *meta*
 # Clock tree and hold repair
 #
 # The tree's leaves are brought into one window by flow/pme_mesh/clock_balance.tcl
-# (its settings: half the window and a buffer's delay at SS on placement
-# parasitics, and the rounds).
+# (its settings: half the window and a buffer's delay at SS on global-route
+# parasitics, and the rounds). It routes globally with the route stage's
+# layer adjustments.
 CTS_BUFFERS := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 HOLD_MARGIN := 15
 # ECO: hold to 5 ps on the routed top, which the tree and the route left
@@ -44,7 +45,8 @@ BALANCE_STEP_PS := 22
 BALANCE_ROUNDS := 4
 BALANCE_BUFFER := BUFx4_ASAP7_75t_L
 BALANCE_FAR_UM := 40
-CTS_BALANCE_VARS := BALANCE_HALF_WINDOW_PS BALANCE_STEP_PS BALANCE_ROUNDS BALANCE_BUFFER BALANCE_FAR_UM
+CTS_BALANCE_VARS := BALANCE_HALF_WINDOW_PS BALANCE_STEP_PS BALANCE_ROUNDS BALANCE_BUFFER BALANCE_FAR_UM \
+  ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2
 
 # Routing
 TOP_ROUTING_LAYER := M7
