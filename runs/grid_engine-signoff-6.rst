@@ -26,7 +26,7 @@ figure                          grid_engine-        grid_engine-
 die (um2)                       20,379              17,992
 core utilisation after routing  45.7%               52.5%
 setup slack at SS (ps)          +28.3               +7.9
-hold slack at FF (ps)           +9.0                +0.3
+worst hold slack (ps)           +9.0 (FF)           +0.3 (SS), +5.1 FF
 static drop VDD, VSS            0.44%, 0.44%        0.45%, 0.46%
 clock skew (ps)                 29.8                58.7
 port skew (ps)                  14.0                17.9
@@ -35,11 +35,12 @@ power on the workload (mW)      59.8                58.7
 mutants caught                  90%, 85%            90%, 85%
 ==============================  ==================  ==================
 
-The denser partition lost 20 ps of setup and 9 ps of hold, and its clock
-tree spreads its registers over 70 ps at SS instead of 41, which the top's
-flat timing across the hierarchy has to absorb. Hold at +0.3 ps leaves none
-of the 4 to 6 ps that flat timing usually takes from a block, so the flat run
-on the new top decides whether the partition needs a hold ECO.
+The denser partition lost 20 ps of setup, and its clock tree spreads its
+registers over 70 ps at SS instead of 41, which the top's flat timing across
+the hierarchy has to absorb. The worst hold, +0.3 ps at SS and +5.1 ps at FF,
+is on the input ``scan_in[0]`` into the first flop of its chain, against the
+input budget. Inside the partition hold is better, and the flat run on the
+new top shows what it leaves across the hierarchy.
 
 The flow's own final report reads -21.9 ps, on ``scan_en`` to the scan
 enables. The flow's SDC leaves ``scan_en`` free so that shift paths get hold
