@@ -219,6 +219,10 @@ abstract: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_SS.lib $(OUT)/$(LEVEL)_TT.lib $(OU
 $(OUT)/abstract.hash: $(OUT)/$(ABSTRACT_FROM).odb flow/abstract.tcl $(COMMON) FORCE
 	$(call hash_inputs,$(ABSTRACT_VARS))
 
+# A level with hardened blocks times through their models, so its own model
+# follows them too.
+$(OUT)/abstract.hash: $(BLOCK_LIBS)
+
 $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_SS.lib $(OUT)/$(LEVEL)_TT.lib $(OUT)/$(LEVEL)_FF.lib &: $(OUT)/abstract.hash
 	CORNERS=SS $(OPENROAD) flow/abstract.tcl > $(OUT)/logs/abstract_SS.log
 	CORNERS=TT $(OPENROAD) flow/abstract.tcl > $(OUT)/logs/abstract_TT.log
@@ -283,6 +287,35 @@ power-windows:
 
 ir-sum:
 	python3 scripts/ir_sum.py --grid-engine $(SIGNOFF_OUT)/grid_engine --top $(SIGNOFF_OUT)/pme_mesh
+
+# Hand-off of both levels, after make signoff
+#
+# The partition's abstract and timing models are copied, not rewritten,
+# because the top was closed against them. The top's own are written here
+# from its final database.
+
+HANDOFF := build/handoff
+
+.PHONY: handoff handoff-check handoff-level offlist power-figures
+
+handoff: handoff-check offlist power-figures
+	$(MAKE) abstract LEVEL=pme_mesh ABSTRACT_FROM=final
+	$(MAKE) handoff-level LEVEL=grid_engine
+	$(MAKE) handoff-level LEVEL=pme_mesh
+
+handoff-check:
+	scripts/handoff.sh check --out $(HANDOFF) --signoff $(SIGNOFF_OUT)
+
+handoff-level:
+	scripts/handoff.sh level $(LEVEL) --from $(OUT) --out $(HANDOFF) --signoff $(SIGNOFF_OUT)
+
+offlist:
+	scripts/handoff.sh offlist --out $(HANDOFF)
+
+power-figures:
+	scripts/power_windows.sh --top $(TOP_FINAL) --block $(BLOCK_FINAL) \
+	  --top-spef $(SIGNOFF_OUT)/pme_mesh/parasitics/TT.spef --block-spef $(SIGNOFF_OUT)/grid_engine/parasitics/TT.spef \
+	  --out $(HANDOFF)/power --figures $(HANDOFF)/power.txt
 
 # Project checks
 

@@ -214,3 +214,82 @@ The specification was changed for each fixed one.
      - medium
      - The snapshot is taken only when no command is pending.
      - ``test=config_change``.
+
+Review of the first full pass
+-----------------------------
+
+The first pass through both levels to signoff (runs grid_engine-signoff-4
+and pme_mesh-route-4) was read against the targets. Each finding below was
+traced to its cause before the second pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1
+     - The partition used 45.7% of its core after routing against the
+       planned 52%, because its outline assumed 20% growth from placement
+       to routing and the flow grew it by 4.2%.
+     - medium
+     - The core was sized from the routed area of run grid_engine-route-3
+       to 52%, 3:2, with the register files flush north and the pins on the
+       spine edge. The straps keep their pitch.
+     - grid_engine-signoff-6 (52.5%, die 17,992 um2 against the goal,
+       SIGNOFF PASS). ``scripts/level_figures.py`` fails a routed partition
+       outside 50 to 54% (``--inject`` widens the core).
+   * - P-2
+     - The top's outline was sized for the first partition.
+     - low
+     - The top's floorplan derives its outline from the partition's LEF with
+       the 12 um channels, the SRAM column and the 80 um spine, and the M7
+       pair pitch from the engines' centres (5.168 um).
+     - ``scripts/check_floorplan.py`` on the placed top (aspect 1.37,
+       channels 12.0 um), run pme_mesh-route-5.
+   * - P-3
+     - The gated trees of the top, balanced only by delay buffers at their
+       roots and then leaf by leaf on placement parasitics, put the top's
+       registers over 109 ps at SS on the routed top. That spread set the
+       core skew across the hierarchy, the port skew at ``atom_in_ready``
+       and the hold miss at the south SRAM, whose clock came 106 ps after the
+       registers that feed it.
+     - high
+     - The balance is judged on global-route parasitics, registers are
+       never left alone or one stage below their leaf, and each SRAM branch
+       has its own driver from a tree net early enough to be delayed into
+       the window (floorplan document, clock trees).
+     - Run pme_mesh-route-5: signoff's ``clocks`` group and flat-timing-5.
+   * - P-4
+     - Setup missed by 1.1 ps at SS on frame-transform lane 0, from the
+       program step register to its multiplier operand.
+     - medium
+     - No RTL change: the path is not among the worst of the rebuilt top,
+       whose worst paths cross between gated trees (P-3).
+     - Run pme_mesh-route-5.
+   * - P-5
+     - In a flat session the port-budget reference took the engines'
+       registers into its mean, which gave -17.1 ps on ``grid_out_ready``
+       that the top's own run does not see.
+     - medium
+     - The flat script cuts the clock at the engines' clock inputs while the
+       SDC is read, so the reference is the mean over the top's registers,
+       and it fails when a reference pin is more than 5 ps from that mean.
+     - ``scripts/flat_timing.sh --inject reference`` fails, flat-timing-5.
+   * - P-6
+     - ``bench_spread_cycles_per_atom`` was taken at the atom port (18
+       cycles), which runs ahead of the engines' 36-cycle slot.
+     - medium
+     - The bench takes spread's rate from the SPREAD step's length against a
+       16-atom reference run, and keeps the port's rate under
+       ``spread_accept_cycles_per_atom``.
+     - ``test=workload`` (36.000 cycles an atom, goals pass). A copy of
+       packet issue slowed to 40 cycles read 40.000 at the same port rate.
+   * - P-7
+     - CI took 29 and 33 minutes against an aim of 20.
+     - low
+     - Independent checks run in four lanes with pinned thread counts.
+     - CI on commit 04cfb34, 17 of 17 in 14 minutes.

@@ -256,23 +256,45 @@ atom-store SRAMs (at the top) are taken off before the tree is built. Each
 then gets a BUFx8 beside its clock pins, fed from the tree level whose
 arrival comes nearest the median latency of the registers at SS.
 
-In grid_engine the tree hangs below the clock gate at the clock entry. The
-median register latency is 277 ps at SS, the register files see the clock
-at 270 to 282 ps, and signoff measures 36 ps of skew and 235 ps of mean
-latency (run grid_engine-signoff-1). The partition's timing models carry
-that latency as their clock-tree path (223 to 286 ps at SS), and the top's
-builder balances the four clock pins against it.
+In grid_engine the tree hangs below the clock gate at the clock entry. On
+the resized partition signoff measures 58.7 ps of skew (run
+grid_engine-signoff-6), and the timing models carry a clock-tree path of 198
+to 269 ps at SS and 118 to 172 ps at FF. The top's builder balances the four
+clock pins against it.
 
 At the top the clock feeds four instance pins and four clock gates
 (``clk_regs``, ``transform_clk``, ``stream_clk``, ``reduce_clk`` and
 ``grid_clk`` behind them), and each gated net gets a tree of its own. The
-builder balances them only by inserting delay buffers at their roots, so
-the top's registers see the clock between 503 and 676 ps at SS and the
-instances' pins at 296 to 300 ps (run pme_mesh-route-2). With the 235 ps
-inside each instance, the engines' registers sit at about 530 ps, near the
-low end of the top's own spread. That spread is the
-main open item of the top's clock plan, because it sets the core skew
-across the hierarchy and the hold repair on the top's scan links.
+builder balances the gated trees against the instances' insertion delay only
+by delay buffers at their roots, and within a gated tree its leaves still
+spread by up to 180 ps at SS. ``flow/pme_mesh/clock_balance.tcl`` then brings
+every leaf into one window, before timing repair:
+
+- The design is routed globally and every arrival is read on global-route
+  parasitics, routed again incrementally after each change. On placement
+  parasitics the balance of run pme_mesh-route-4 judged its leaves within
+  85 ps, while the routed top spread them over 109 ps.
+- Registers far from their leaf's driver get a buffer beside that driver, on
+  the net above it, and registers on a net that also drives buffers share a
+  buffer with their neighbours, so that no register hangs one stage below
+  its leaf or alone behind a buffer.
+- Each SRAM's branch gets its own driver beside the tree net that feeds it,
+  chosen among the six nearest nets early enough to be delayed into the
+  window, because no ``stream_clk`` net lies within 80 um of the SRAMs'
+  clock pins.
+- Early leaves get delay buffers in front of their driver. Nothing is made
+  earlier, so the window (80 ps) is placed over the latest leaf.
+
+In run pme_mesh-route-5 the leaves came in at 438 to 616 ps on the global
+route before the balance and at 538 to 622 ps after it. The flow's extraction
+of the routed top gives the top's registers 481 to 550 ps at SS (mean
+521 ps) and the instances' pins 309 to 321 ps, so the engines' registers sit
+at about 507 to 590 ps. The latest leaves are seven ``grid_clk`` leaves whose
+branch buffer stands far from them, and they set the window, so the whole
+top carries about 40 ps more latency than its other leaves need. With 5% OCV
+on clock paths that split at the clock gates, a path between two gated trees
+loses about 50 ps to the derates, which is most of the remaining setup
+miss.
 
 Cell list
 ---------

@@ -18,24 +18,23 @@ grid_engine,setup_slack_ns,0.00793
 grid_engine,synth_cells,53433
 grid_engine,timed_endpoints,28818
 grid_engine,wire_length_um,348363
-pme_mesh,bench_bench_gather_cycles_per_atom,36
-pme_mesh,bench_bench_spread_cycles_per_atom,18
 pme_mesh,bench_gather_cycles_per_atom,36
 pme_mesh,bench_idle_end_ns,41614.1
 pme_mesh,bench_idle_start_ns,39634.4
 pme_mesh,bench_load_end_ns,9710.54
 pme_mesh,bench_load_start_ns,3192.53
-pme_mesh,bench_spread_cycles_per_atom,18
-pme_mesh,cell_area_um2,14805.1
-pme_mesh,core_area_um2,136331
-pme_mesh,die_area_um2,137951
+pme_mesh,bench_spread_accept_cycles_per_atom,18
+pme_mesh,bench_spread_cycles_per_atom,36
+pme_mesh,cell_area_um2,14656.3
+pme_mesh,core_area_um2,123885
+pme_mesh,die_area_um2,125430
 pme_mesh,excepted_endpoints,1268
 pme_mesh,exceptions,8
-pme_mesh,hold_slack_ns,-0.012036
+pme_mesh,hold_slack_ns,-0.000406
 pme_mesh,max_delays_ns,0.943
 pme_mesh,period_ns,0.943
-pme_mesh,power_mw,288.937
-pme_mesh,setup_slack_ns,-0.0011
+pme_mesh,power_mw,281.984
+pme_mesh,setup_slack_ns,-0.019777
 pme_mesh,synth_cells,91445
 pme_mesh,timed_endpoints,63318
-pme_mesh,wire_length_um,949817
+pme_mesh,wire_length_um,936700

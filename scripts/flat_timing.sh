@@ -21,13 +21,15 @@ corners="SS FF"
 out=build/sta/flat
 jobs=4
 pre_route=0
-inject=0
+inject=""
 skew_limit=100
+# The mean counted here and the helper's own can differ by a ps or so.
+reference_limit=5
 
 usage() {
   sed -n '2,10p' "$0" | sed 's/^# \{0,1\}//'
   echo "options: --top V --block V [--top-spef P --block-spef P] [--modes 'func shift'] [--corners 'SS FF']"
-  echo "         [--out DIR] [--jobs N (at most 4)] [--pre-route] [--inject]"
+  echo "         [--out DIR] [--jobs N (at most 4)] [--pre-route] [--inject crossing|reference]"
   exit 2
 }
 
@@ -42,7 +44,7 @@ while [ $# -gt 0 ]; do
     --out) out=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
     --pre-route) pre_route=1; shift ;;
-    --inject) inject=1; shift ;;
+    --inject) inject=$2; shift 2 ;;
     -h|--help) usage ;;
     *) echo "ERROR: unknown argument $1"; usage ;;
   esac
@@ -70,6 +72,7 @@ done
 for mode in $modes; do
   case "$mode" in func|shift) ;; *) echo "ERROR: mode $mode is not func or shift"; exit 2 ;; esac
 done
+case "$inject" in ""|crossing|reference) ;; *) echo "ERROR: --inject takes crossing or reference"; exit 2 ;; esac
 
 # Clock tree
 #
@@ -95,7 +98,7 @@ mkdir -p "$out"
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export FLOW_DIR=flow
 export FLAT_TOP_NETLIST=$top FLAT_BLOCK_NETLIST=$block FLAT_SDC=constraints/pme_mesh.sdc
-export FLAT_CLOCKS=$clocks FLAT_INJECT=$inject FLAT_SKEW_LIMIT_PS=$skew_limit
+export FLAT_CLOCKS=$clocks FLAT_INJECT=$inject FLAT_SKEW_LIMIT_PS=$skew_limit FLAT_REFERENCE_LIMIT_PS=$reference_limit
 
 runs=()
 for mode in $modes; do
@@ -107,7 +110,7 @@ done
 run_session() {
   local mode=$1 corner=$2
   local log=$out/${mode}_${corner}.log
-  SIGNOFF_MODE=$mode FLAT_CORNER=$corner \
+  SIGNOFF_MODE=$mode FLAT_CORNER=$corner FLAT_SDC_OUT=$out/${mode}_${corner}.sdc \
     FLAT_TOP_SPEF=${top_spef//\{corner\}/$corner} FLAT_BLOCK_SPEF=${block_spef//\{corner\}/$corner} \
     timeout 3600 sta -no_splash -threads 1 -exit scripts/flat_timing.tcl > "$log" 2>&1
   echo $? > "$out/${mode}_${corner}.rc"

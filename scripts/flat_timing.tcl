@@ -83,11 +83,58 @@ read_parasitics
 #
 # The top's SDC is read flat. The at_mean_arrival helper gives reference pins
 # only once clock_tree_built is set, so that is done for propagated clocks.
+#
+# The helper takes the mean clock arrival over every register that it sees. In
+# the top's own run the engines are macros and their registers are not in that
+# mean, so the clock is cut at each engine's clock input while the SDC is read.
+
+set engine_clock_pins {}
+foreach engine $engines {
+  set name [get_full_name $engine]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $name/clk]] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] == 0} {
+    puts "ERROR: no cell inside $name takes its clk"
+    exit 2
+  }
+  lappend engine_clock_pins {*}$loads
+}
+
+# In shift the SDC holds scan_en at 1, which closes the clock gates in
+# OpenSTA (see Scan shift below) and would leave the helper only the ungated
+# registers. Their SE pins are held at 0 until the SDC is read, as in func.
+set gate_enables {}
+if {$mode eq "shift"} {
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend gate_enables {*}[get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+  }
+}
+if {[llength $gate_enables] > 0} {
+  set_case_analysis 0 $gate_enables
+}
 
 if {$propagated} {
   set ::clock_tree_built 1
 }
+if {$::env(FLAT_INJECT) ne "reference"} {
+  set_disable_timing $engine_clock_pins
+}
 read_sdc $::env(FLAT_SDC)
+# A -path SPEF read again is added to every parasitic network that delay
+# calculation has not yet reduced, which would double the engines' clock tree
+# loads left uncalculated behind the cut. Delays are found before that read.
+if {$::env(FLAT_INJECT) ne "reference"} {
+  unset_disable_timing $engine_clock_pins
+  sta::find_delays
+}
+if {[llength $gate_enables] > 0} {
+  unset_case_analysis $gate_enables
+}
+write_sdc -no_timestamp $::env(FLAT_SDC_OUT)
 if {$propagated} {
   set_propagated_clock [all_clocks]
   puts "NOTE: clocks propagated through the clock tree"
@@ -129,10 +176,12 @@ foreach engine $engines {
 
 # Injected fault
 #
-# One period of delay on the net into the endpoint of the worst setup path
-# across the partition edge, so that the run must fail.
+# With --inject crossing, one period of delay goes on the net into the endpoint
+# of the worst setup path across the partition edge, so that the run must fail.
+# With --inject reference, the engines' registers stay in the port budgets'
+# mean, which the reference check below must catch.
 
-if {$::env(FLAT_INJECT)} {
+if {$::env(FLAT_INJECT) eq "crossing"} {
   set worst [find_timing_paths -path_delay max -through $crossing_pins -group_path_count 1]
   # The path's pins run from the endpoint back to the startpoint.
   set pins [[[lindex $worst 0] path] pins]
@@ -196,6 +245,7 @@ foreach {side label} {max setup min hold} {
 set clock_pins [all_registers -edge_triggered -clock_pins]
 set unclocked 0
 set core_pins {}
+set clocked_pins {}
 foreach pin $clock_pins {
   set names {}
   foreach clock [get_property $pin clocks] {
@@ -204,8 +254,13 @@ foreach pin $clock_pins {
   set vertex [lindex [$pin vertices] 0]
   if {$names eq "" || [sta::vertex_worst_arrival_path_rf $vertex rise max] eq "NULL"} {
     incr unclocked
-  } elseif {"clk" in $names} {
+    continue
+  }
+  if {"clk" in $names} {
     lappend core_pins $pin
+  }
+  foreach name $names {
+    dict lappend clocked_pins $name $pin
   }
 }
 figure unclocked_registers $unclocked %d
@@ -219,6 +274,84 @@ foreach cell [all_registers -edge_triggered -cells] {
   }
 }
 puts "registers on clk: [llength $core_pins] of [llength $clock_pins]"
+
+# Port budget reference
+#
+# Each reference pin in the constraints as read must sit at the mean clock
+# arrival over the top's own registers, as in the top's own run. The helper
+# picks the register nearest that mean, midway between early and late.
+
+proc mid_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  if {$late eq "NULL" || $early eq "NULL"} {
+    return ""
+  }
+  return [expr {([sta::time_sta_ui [$late arrival]] + [sta::time_sta_ui [$early arrival]]) / 2}]
+}
+
+set engine_prefixes [lmap engine $engines {string cat [get_full_name $engine] /}]
+proc in_engine {name} {
+  global engine_prefixes
+  foreach prefix $engine_prefixes {
+    if {[string first $prefix $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set references {}
+set handle [open $::env(FLAT_SDC_OUT)]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^set_(?:in|out)put_delay .*-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    dict set references $clock $pin 1
+  }
+}
+close $handle
+if {$propagated && [dict size $references] == 0} {
+  fail "no port delay has a reference pin"
+}
+
+set reference_limit $::env(FLAT_REFERENCE_LIMIT_PS)
+dict for {clock pins} $references {
+  set times {}
+  if {[dict exists $clocked_pins $clock]} {
+    foreach pin [dict get $clocked_pins $clock] {
+      if {![in_engine [get_full_name $pin]]} {
+        set time [mid_arrival $pin]
+        if {$time ne ""} {
+          lappend times $time
+        }
+      }
+    }
+  }
+  if {[llength $times] == 0} {
+    fail "no top register on $clock, so its port reference can't be judged"
+    continue
+  }
+  set edge [sta::time_sta_ui [[get_clocks $clock] time rise]]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $edge}]
+  figure ${clock}_top_mean_arrival_ps $mean
+  foreach name [dict keys $pins] {
+    set pin [get_pins -quiet $name]
+    set time [expr {[llength $pin] == 1 ? [mid_arrival $pin] : ""}]
+    if {$time eq ""} {
+      fail "port reference $name of $clock has no clock arrival"
+      continue
+    }
+    set time [expr {$time - $edge}]
+    set offset [expr {$time - $mean}]
+    figure ${clock}_reference_arrival_ps $time
+    puts "port reference of $clock: $name at [format %.1f $time] ps, [format %+.1f $offset] ps from the mean over [llength $times] top registers"
+    if {[in_engine $name]} {
+      fail "port reference $name of $clock lies inside an engine"
+    } elseif {abs($offset) > $reference_limit} {
+      fail "port reference $name of $clock is [format %+.1f $offset] ps from the top's mean arrival, over $reference_limit ps"
+    }
+  }
+}
 
 # Core skew
 #

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Idle against full-load standard-cell power of pme_mesh, from the workload run's windows
+# Idle against full-load power of pme_mesh and of each level, from the workload run's windows
 #
 #   scripts/power_windows.sh --top build/pme_mesh/placed.v --block build/grid_engine/placed.v
 #   scripts/power_windows.sh --top build/pme_mesh/final.v --block build/grid_engine/final.v \
@@ -19,13 +19,17 @@ out=build/sta/power
 limit_pct=15
 min_match_pct=95
 reuse=0
+reuse_power=0
 inject=0
 rebuild=0
+jobs=4
+figures=""
 
 usage() {
   sed -n '2,9p' "$0" | sed 's/^# \{0,1\}//'
   echo "options: --top V --block V [--top-spef F --block-spef F] [--out DIR] [--rebuild] [--inject]"
   echo "         [--min-match PCT of registers with an RTL twin, default 95] [--reuse-activity]"
+  echo "         [--reuse-power] [--jobs N for the bench build, default 4] [--figures FILE]"
   exit 2
 }
 
@@ -39,6 +43,9 @@ while [ $# -gt 0 ]; do
     --min-match) min_match_pct=$2; shift 2 ;;
     --rebuild) rebuild=1; shift ;;
     --reuse-activity) reuse=1; shift ;;
+    --reuse-power) reuse=1; reuse_power=1; shift ;;
+    --jobs) jobs=$2; shift 2 ;;
+    --figures) figures=$2; shift 2 ;;
     --inject) inject=1; shift ;;
     -h|--help) usage ;;
     *) echo "ERROR: unknown argument $1"; usage ;;
@@ -154,7 +161,7 @@ print("\n".join(design["bench"]["files"]))')
 stamp=$(cat "${sources[@]}" "$out"/models/* | sha256sum | cut -c1-64)
 if [ "$rebuild" = 1 ] || [ ! -x "$out/obj/sim" ] || [ "$(cat "$out/obj/sources.sha256" 2>/dev/null)" != "$stamp" ]; then
   echo "building the bench with tracing"
-  verilator --binary --timing --trace -j 4 -Wno-fatal -O2 --top pme_mesh_tb -Mdir "$out/obj" -o sim \
+  verilator --binary --timing --trace -j "$jobs" -Wno-fatal -O2 --top pme_mesh_tb -Mdir "$out/obj" -o sim \
     "${sources[@]:0:${#sources[@]}-2}" "$out/models/ICGx2_ASAP7_75t_R.v" "$out/models/fakeram7_256x256.v" \
     "${sources[@]: -2}" "$out/models/power_dump.sv" > "$out/build.log" 2>&1 \
     || { grep -m 20 %Error "$out/build.log"; fail "bench build failed, see $out/build.log"; }
@@ -432,6 +439,7 @@ for name in unmatched[:10]:
 EOF
 # The dump takes 1.5 GB and is remade in seconds.
 rm -f "$out/windows.vcd"
+echo "$args" > "$out/workload.txt"
 
 else
   [ -r "$out/activity.tsv" ] || fail "no activity table $out/activity.tsv to reuse"
@@ -443,12 +451,220 @@ fi
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} FLOW_DIR=flow SIGNOFF_MODE=func
 export POWER_TOP_NETLIST=$top POWER_BLOCK_NETLIST=$block POWER_TOP_SPEF=$top_spef POWER_BLOCK_SPEF=$block_spef
 export POWER_ACTIVITY=$out/activity.tsv POWER_OUT=$out POWER_INJECT=$inject POWER_MIN_MATCH_PCT=$min_match_pct
-rm -f "$out"/power_load.json "$out"/power_idle.json
+if [ "$reuse_power" = 0 ]; then
+rm -f "$out"/power_load.json "$out"/power_idle.json "$out"/power_levels_load.tsv "$out"/power_levels_idle.tsv
 timeout 3600 sta -no_splash -threads 1 -exit scripts/power_windows.tcl > "$out/sta.log" 2>&1
 status=$?
 grep -E '^(NOTE|INJECT|annotated|FIGURE|ERROR|Error)' "$out/sta.log"
 [ "$status" = 0 ] || fail "the power session stopped (exit $status), see $out/sta.log"
 [ "$(grep 'Creating black box' "$out/sta.log" | grep -v -c -E 'module (TAPCELL|FILLER)')" = 0 ] || fail "a module was not linked, see $out/sta.log"
+else
+  echo "reusing the power session of $out"
+fi
+
+# Figures of each level
+#
+# Macro power comes in two parts: what the macros' own Liberty gives for the
+# window's activity on their pins, and the value that signoff's limits state
+# for each instance ([power] macro_mw). The stated value is not computed here
+# and does not follow the window. Signoff adds it to every instance, so it is
+# shown apart and counted in the level's total.
+
+engines=$(awk '$1 == "grid_engine" { print $2 }' "$top" | tr '\n' ' ')
+export POWER_LIMIT_PCT=$limit_pct POWER_ENGINES=$engines POWER_FIGURES=$figures
+export POWER_TOP_CONFIG=signoff/pme_mesh.toml POWER_BLOCK_CONFIG=signoff/grid_engine.toml
+python3 - <<'EOF' || exit $?
+import json
+import os
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+out = Path(os.environ["POWER_OUT"])
+limit = float(os.environ["POWER_LIMIT_PCT"])
+engines = os.environ["POWER_ENGINES"].split()
+figures = os.environ["POWER_FIGURES"]
+
+
+def stop(message):
+    print(f"ERROR: {message}")
+    print("POWER WINDOWS FAIL")
+    sys.exit(2)
+
+
+def read_text(path):
+    try:
+        return Path(path).read_text()
+    except OSError as error:
+        stop(f"cannot read {path} ({error})")
+
+
+def stated_macro_mw(config):
+    found = {}
+    pending = [Path(config)]
+    while pending:
+        path = pending.pop()
+        try:
+            data = tomllib.loads(read_text(path))
+        except tomllib.TOMLDecodeError as error:
+            stop(f"cannot parse {path} ({error})")
+        include = data.get("include", [])
+        pending += [Path(name) for name in ([include] if isinstance(include, str) else include)]
+        found.update(data.get("power", {}).get("macro_mw", {}))
+    return found
+
+
+if not engines:
+    stop("no grid_engine instance in the top netlist")
+stated = {"top": stated_macro_mw(os.environ["POWER_TOP_CONFIG"])}
+block_stated = stated_macro_mw(os.environ["POWER_BLOCK_CONFIG"])
+stated.update({engine: block_stated for engine in engines})
+
+# Run, corner and windows
+
+log = read_text(out / "sta.log")
+match = re.search(r"^NOTE: corner (\S+)$", log, re.M)
+if not match:
+    stop(f"{out}/sta.log names no corner")
+corner = match.group(1)
+match = re.search(r"^FIGURE power_registers_matched_pct (\S+)$", log, re.M)
+if not match:
+    stop(f"{out}/sta.log gives no share of annotated registers")
+matched_pct = match.group(1)
+header = read_text(out / "activity.tsv").split("\n", 1)[0].split()
+if header[:2] != ["#", "windows_ns"] or len(header) != 6:
+    stop(f"the activity table has no windows line: {' '.join(header)}")
+load_start, load_end, idle_start, idle_end = (float(value) for value in header[2:6])
+workload_path = out / "workload.txt"
+if workload_path.exists():
+    workload = workload_path.read_text().strip()
+elif figures:
+    stop(f"{out} holds no record of the workload run that gave its activity")
+else:
+    workload = "not recorded"
+
+# Level tables of the power session, in mW
+
+
+def read_levels(window):
+    path = out / f"power_levels_{window}.tsv"
+    levels = {}
+    macros = []
+    for line in read_text(path).splitlines():
+        fields = line.split("\t")
+        try:
+            if len(fields) != 6:
+                raise ValueError
+            values = [float(value) * 1e3 for value in fields[2:]]
+        except ValueError:
+            stop(f"unparsed line in {path}: {line!r}")
+        if fields[1] == "all":
+            levels[fields[0]] = values
+        else:
+            macros.append((fields[0], fields[1], values))
+    missing = {"design", "top", *engines} - set(levels)
+    if missing:
+        stop(f"{path} has no row for {', '.join(sorted(missing))}")
+    if any(level not in levels for level, _, _ in macros):
+        stop(f"{path} places a macro in a level it does not list")
+
+    # The rows must add up to report_power's groups
+    try:
+        groups = json.loads(read_text(out / f"power_{window}.json"))
+        total, macro, pad = (groups[name]["total"] * 1e3 for name in ("Total", "Macro", "Pad"))
+    except (ValueError, KeyError, TypeError):
+        stop(f"cannot read the groups of {out}/power_{window}.json")
+    listed = sum(values[3] for _, _, values in macros)
+    if abs(levels["design"][3] - total) > max(2e-3, 1e-3 * total):
+        stop(f"{window}: the levels give {levels['design'][3]:.3f} mW in all, report_power {total:.3f} mW")
+    if abs(listed - macro) > max(2e-3, 1e-3 * macro):
+        stop(f"{window}: the listed macros take {listed:.3f} mW, report_power's Macro group {macro:.3f} mW")
+    if pad != 0:
+        stop(f"{window}: report_power gives {pad:.3f} mW of pads, which the levels leave out")
+    return levels, macros
+
+
+def level_row(levels, macros, names):
+    cells = [0.0] * 4
+    liberty = 0.0
+    given = 0.0
+    counts = {}
+    for name in names:
+        cells = [left + right for left, right in zip(cells, levels[name])]
+        for level, master, values in macros:
+            if level != name:
+                continue
+            cells = [left - right for left, right in zip(cells, values)]
+            liberty += values[3]
+            given += stated[name].get(master, 0.0)
+            counts[master] = counts.get(master, 0) + 1
+    return {"cells": cells, "liberty": liberty, "stated": given, "counts": counts}
+
+
+rows = [("top, own cells", ["top"])] + [(engine, [engine]) for engine in engines]
+rows += [(f"{len(engines)} engines", engines), (f"block, top and {len(engines)} engines", ["top", *engines])]
+table = {}
+for window in ("load", "idle"):
+    levels, macros = read_levels(window)
+    table[window] = [(label, level_row(levels, macros, names)) for label, names in rows]
+
+# Report
+
+lines = [
+    f"Power of pme_mesh in the workload's full-load and idle windows, at {corner}",
+    "",
+    f"corner         {corner}, the kit's Liberty and the macros' own views",
+    f"workload run   {workload} (pme_mesh_tb on the RTL)",
+    f"windows        full load {load_start:.3f} to {load_end:.3f} ns, idle {idle_start:.3f} to {idle_end:.3f} ns",
+    f"top netlist    {os.environ['POWER_TOP_NETLIST']}, parasitics {os.environ['POWER_TOP_SPEF'] or 'none'}",
+    f"block netlist  {os.environ['POWER_BLOCK_NETLIST']}, parasitics {os.environ['POWER_BLOCK_SPEF'] or 'none'}",
+    f"annotated      {matched_pct}% of the registers from the run",
+    "",
+]
+for label, name in (("top", "top"), ("each engine", engines[0])):
+    counts = level_row(*read_levels("load"), [name])["counts"]
+    placed = ", ".join(f"{count} x {master}" for master, count in sorted(counts.items())) or "none"
+    given = ", ".join(f"{master} {value:g} mW" for master, value in sorted(stated[name].items())) or "none"
+    lines.append(f"macros, {label + ':':12} {placed}; stated per instance: {given}")
+lines += [
+    "",
+    "Macro power is given as the kit's Liberty computes it for the window (Liberty) and as the",
+    "value stated per instance in signoff's limits (stated), which is not computed and is the",
+    "same in both windows. Figures in mW.",
+    "",
+]
+columns = (f"{'window':10}{'level':32}{'internal':>10}{'switching':>10}{'leakage':>10}{'cells':>10}"
+           f"{'Liberty':>10}{'stated':>10}{'total':>10}")
+lines += [f"{'':42}{'standard cells':^40}{'macros':^20}", columns, "-" * len(columns)]
+for window, title in (("load", "full load"), ("idle", "idle")):
+    for label, row in table[window]:
+        internal, switching, leakage, cells = row["cells"]
+        total = cells + row["liberty"] + row["stated"]
+        lines.append(f"{title:10}{label:32}{internal:10.3f}{switching:10.3f}{leakage:10.3f}{cells:10.3f}"
+                     f"{row['liberty']:10.3f}{row['stated']:10.3f}{total:10.3f}")
+    lines.append("")
+
+lines.append("Idle standard-cell power as a share of full load")
+for (label, load), (_, idle) in zip(table["load"], table["idle"]):
+    share = 100.0 * idle["cells"][3] / load["cells"][3] if load["cells"][3] > 0 else float("nan")
+    lines.append(f"  {label:32}{share:6.2f} %")
+block_load = table["load"][-1][1]["cells"][3]
+block_idle = table["idle"][-1][1]["cells"][3]
+share = 100.0 * block_idle / block_load if block_load > 0 else float("inf")
+verdict = "within" if share <= limit else "above"
+lines.append(f"block: idle standard-cell power is {share:.2f} % of full load, {verdict} the limit of {limit:g} %")
+
+print("\n".join(lines))
+for window in ("load", "idle"):
+    for label, row in table[window]:
+        key = re.sub(r"\W+", "_", label.split(",")[0]).strip("_")
+        print(f"FIGURE power_{window}_{key}_cells_mw {row['cells'][3]:.4f}")
+if figures:
+    Path(figures).parent.mkdir(parents=True, exist_ok=True)
+    Path(figures).write_text("\n".join(lines) + "\n")
+    print(f"figures written to {figures}")
+EOF
 
 # Verdict
 

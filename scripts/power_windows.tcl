@@ -1,4 +1,4 @@
-# Standard-cell power of pme_mesh in the workload's full-load and idle windows (run by scripts/power_windows.sh)
+# Power of pme_mesh and of each level in the workload's full-load and idle windows (run by scripts/power_windows.sh)
 
 source $::env(FLOW_DIR)/libs.tcl
 
@@ -7,8 +7,10 @@ set out $::env(POWER_OUT)
 
 # Typical corner, as signoff's power check
 
+set corner TT
+puts "NOTE: corner $corner"
 suppress_msg 1212 1111 1140
-foreach lib [cell_libs TT {L R SL}] {
+foreach lib [cell_libs $corner {L R SL}] {
   read_liberty $lib
 }
 read_liberty $kit/lib/NLDM/fakeram7_256x256.lib
@@ -113,6 +115,38 @@ if {$share < $::env(POWER_MIN_MATCH_PCT)} {
   exit 1
 }
 
+# Power of each level and of each macro
+#
+# A hardened instance's power is that of every cell below it, wire switching
+# included, so the top's own cells are what the design has left over.
+
+proc level_power {path} {
+  global engines
+  set scene [sta::cmd_scene]
+  set handle [open $path w]
+  set design [lrange [sta::design_power $scene] 0 3]
+  puts $handle [join [list design all {*}$design] "\t"]
+  set own $design
+  foreach engine $engines {
+    set power [sta::instance_power $engine $scene]
+    puts $handle [join [list [get_full_name $engine] all {*}$power] "\t"]
+    set own [lmap left $own right $power {expr {$left - $right}}]
+  }
+  puts $handle [join [list top all {*}$own] "\t"]
+
+  foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*" *] {
+    set name [get_full_name $macro]
+    set level top
+    foreach engine $engines {
+      if {[string match "[get_full_name $engine]/*" $name]} {
+        set level [get_full_name $engine]
+      }
+    }
+    puts $handle [join [list $level [get_property $macro ref_name] {*}[sta::instance_power $macro $scene]] "\t"]
+  }
+  close $handle
+}
+
 # Power in each window
 #
 # Activities are densities in transitions per ps. The combinational nets get
@@ -152,6 +186,7 @@ foreach window {load idle} {
   puts "Window $window, $start to $end ns"
   report_power -digits 4
   report_power -format json -digits 6 > $out/power_$window.json
+  level_power $out/power_levels_$window.tsv
 }
 report_activity_annotation
 exit 0

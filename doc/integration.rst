@@ -1,0 +1,653 @@
+pme_mesh integration guide
+==========================
+
+pme_mesh spreads the charges, dipoles and quadrupoles of up to 512 atoms onto
+a 16 x 16 x 16 grid, streams that grid to the FFT unit, takes the potential
+grid back and gathers the potential and its derivatives at every atom for the
+force unit. It is delivered as one hard block on ASAP7 at 943 ps, the top
+level ``pme_mesh`` with four copies of the hardened partition ``grid_engine``
+and two atom-store SRAMs, on one supply. The arithmetic is in
+:doc:`specification`, and the stream protocols and registers in
+:doc:`interface`.
+
+Every figure below names the run that made it. The partition's figures come
+from run grid_engine-signoff-6, and the top's outline, pins and supply straps
+from run pme_mesh-route-5. The top's timing, IR-drop and power figures come
+from run pme_mesh-route-4, whose top was built on the partition of run
+grid_engine-signoff-5.
+
+Hand-off
+--------
+
+``make handoff`` collects the views of both levels into ``build/handoff/``.
+It runs after ``make signoff``, because it hands off the parasitics of
+signoff's runs together with the databases those runs judged.
+It first checks that signoff's run of each level judged exactly the
+``final.odb`` and ``final.gds`` in ``build/<level>/`` and left a SPEF for SS,
+TT and FF, and that the partition's LEF and Liberty were written from its
+final database and are the ones the top was built and signed off with. If
+any of this does not hold, it stops with ``HANDOFF FAIL`` before it writes
+either level's views, and ``make signoff`` must be run again.
+
+Each level gets its own folder, ``build/handoff/grid_engine/`` and
+``build/handoff/pme_mesh/``, with these files (``<level>`` is the level's
+name):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - content and source
+   * - ``<level>.gds``
+     - layout from ``make gds``, with the kit's cells and, for
+       ``pme_mesh``, the partition's GDS merged in
+   * - ``<level>.odb``
+     - routed database of the final stage, handed off in place of a DEF
+   * - ``<level>.lef``, ``<level>_SS.lib``, ``<level>_TT.lib``,
+       ``<level>_FF.lib``
+     - abstract and timing models. The partition's are copied unchanged,
+       because the top was closed with them. The top's are written from its
+       final database by ``make abstract LEVEL=pme_mesh ABSTRACT_FROM=final``,
+       which ``make handoff`` runs.
+   * - ``<level>_SS.spef``, ``<level>_TT.spef``, ``<level>_FF.spef``
+     - parasitics from the extraction of the level's signoff run
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - one flat SDC for each mode, written by ``write_sdc``
+   * - ``<level>.v``
+     - netlist of the final database, without fill and tap cells
+   * - ``<level>.pg.v``
+     - the same netlist with the cells' VDD and VSS connections
+   * - ``manifest.txt``
+     - hash of every file, the database and signoff verdict it comes from,
+       and the worst slacks of the read-back below
+
+Beside the two folders, ``build/handoff/offlist.txt`` lists the instances
+off the approved cell list for each level at synthesis, placement, clock-tree
+synthesis, the final netlist and the final GDS (``make offlist``), and
+``build/handoff/power.txt`` gives each level's standard-cell and macro power
+at TT in the workload's full-load and idle windows (``make power-figures``,
+on the netlists and TT parasitics of the signoff runs).
+
+Our SDC files are Tcl. They pick the mode from ``SIGNOFF_MODE`` and set the
+port budgets against the mean clock arrival of the layout through a helper
+of the sign-off tool, none of which an integrator has. For each mode the
+hand-off therefore loads the final database with the three corners and the
+signoff SPEF, reads that mode's constraint files and writes them back with
+``write_sdc`` as plain commands, with every number and reference pin
+resolved. In the partition's shift mode ``scan_en`` is high and such a
+session finds no rising ``clk`` edge at the registers behind the clock gate,
+so those port budgets come out against the clock edge, without a reference
+pin.
+
+Every mode's SDC is then read back with the netlist, the TT SPEF and the TT
+models in OpenSTA, as the chip will read them. An object that the SPEF or
+the SDC names and the netlist lacks fails the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - value
+     - run
+   * - top's instances off the approved list, final netlist and GDS
+     - 0
+     - pme_mesh-route-4
+
+ASAP7 has one set of RC rules, so the three SPEF files of a level carry the
+same parasitics. The corners differ only in the cells' Liberty.
+
+Ports
+-----
+
+Every output comes from a register. Every stream and APB input is
+registered right behind its input buffer, except ``result_ready`` and
+``grid_out_ready``, which select the entry of a two-entry output stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 10 20 20
+
+   * - interface
+     - ports
+     - clock
+     - chip's share, in and out
+     - pins
+   * - atom input
+     - in ``atom_in_valid``, ``atom_in_data[127:0]``, ``atom_in_last``;
+       out ``atom_in_ready``
+     - ``clk``
+     - 425 ps (45%)
+     - west, M4
+   * - result stream
+     - in ``result_ready``; out ``result_valid``, ``result_data[127:0]``,
+       ``result_last``
+     - ``clk``
+     - 470 ps (50%)
+     - west, M4
+   * - grid out
+     - in ``grid_out_ready``; out ``grid_out_valid``,
+       ``grid_out_data[127:0]``, ``grid_out_last``
+     - ``clk``
+     - 375 ps (40%)
+     - east, M4
+   * - grid in
+     - in ``grid_in_valid``, ``grid_in_data[127:0]``, ``grid_in_last``;
+       out ``grid_in_ready``
+     - ``clk``
+     - 375 ps (40%)
+     - east, M4
+   * - APB
+     - in ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_pwdata[31:0]``; out ``apb_prdata[31:0]``,
+       ``apb_pready``, ``apb_pslverr``
+     - ``apb_clk``
+     - 3.5 ns (35%)
+     - south, M5
+   * - clocks and resets
+     - in ``clk``, ``rst_n``, ``apb_clk``, ``apb_rst_n``
+     -
+     - see Resets
+     - south, M5
+   * - scan
+     - in ``scan_en``, ``scan_in[18:0]``; out ``scan_out[18:0]``
+     - ``clk``
+     - 20%: 188.6 ps in func, 2.0 ns in shift
+     - south, M5
+   * - scan
+     - in ``scan_in[19]``; out ``scan_out[19]``
+     - ``apb_clk``
+     - 20%: 2.0 ns
+     - south, M5
+
+A share is the part of the clock period that the chip takes outside the
+block. An input must reach its pin at most the share after the clock edge,
+and an output is at its pin at the latest the period less the share after the
+edge. Both count from the mean clock arrival at the block's own registers of
+that clock, which is given under Clocks. The minimum is zero on every port,
+so an input must not change before that mean arrival, and an output may
+change at any time after it. The stream and APB shares are fixed in
+``signoff/pme_mesh.limits.toml``, the scan shares in
+``signoff/pme_mesh.toml``, which also holds every port to at least 375 ps in
+shift. The stream ports keep their shares in ns in shift, against the 10 ns
+period.
+
+Timing assumes a ``BUFx4_ASAP7_75t_R`` driving every input, the clocks
+included, and 10 fF on every output.
+
+Resets
+------
+
+Both resets are active low and asynchronous to their clocks. Each enters one
+two-stage synchroniser. No scan flip-flop of the kit has an asynchronous
+reset, so every flip-flop resets synchronously. The synchroniser samples the
+assertion too, which means both clocks must run while a reset is low, and the
+block's outputs are undefined until they have.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 62
+
+   * - reset
+     - clock
+     - least time low
+     - effect
+   * - ``rst_n``
+     - ``clk``
+     - 40 ns
+     - The sequencer goes to ``CLEAR``, every stream and pipeline empties,
+       and the run in progress and any run command not yet taken are
+       discarded. The APB registers keep their values.
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - 30 ns (three periods)
+     - The registers return to their reset values and a pending run command
+       is cleared. A run already taken goes on with its own copy of the
+       configuration.
+
+The core reset goes from its synchroniser through two more register stages
+to every flip-flop of the top. Toward the engines it passes one register
+stage at the top, each engine's ``rst_n`` pin and one register inside, also
+two stages. Every level therefore leaves reset on the fourth rising edge of ``clk`` after ``rst_n`` rises, and
+the streams' ready and valid outputs are low from the fifth rising edge after
+``rst_n`` falls. Every clock gate is held open while the core reset is
+asserted. After reset the block clears its grid (128 cycles) and waits in
+``IDLE``.
+
+The 40 ns come from the APB side. The core's reset state is synchronised
+into the APB domain, where a pulse must span two ``apb_clk`` edges and one
+more period for the registers to act, with 10 ns added for the phase of the
+two clocks. After an APB reset the core ignores run commands for 48 ``clk``
+cycles. A command written in the first transfers after the reset is taken
+when that hold ends.
+
+At power-up both resets must be asserted, each for its least time with its
+clock running. The SDC bounds each reset path to the first synchroniser stage
+by 943 ps and checks no hold on it.
+
+A reset of the block alone can leave a stream's frame open. The next run's
+framing check catches an open input frame. An output frame cut short must be
+caught by the neighbour's own framing check, and the host must then abort
+that next run (see :doc:`specification`). One case is not caught at all, a
+block-only reset after atom ``n`` followed by an ``ATOM_COUNT`` equal to the
+atoms the sender has left. Resetting the atom sender with the block avoids
+it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 22 30
+
+   * - clock
+     - period in func
+     - period in shift
+     - uncertainty, setup and hold
+     - drives
+   * - ``clk``
+     - 943 ps
+     - 10 ns
+     - 30 ps and 8 ps
+     - everything but the APB side
+   * - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - 30 ps and 8 ps
+     - the APB registers and their synchronisers
+
+The two clocks are asynchronous. ``apb_clk`` is timed at 10 ns and must not
+run faster. Every path between them ends on a two-stage synchroniser or on
+data that a synchronised toggle qualifies. The SDC bounds each such path by
+943 ps, ignoring clock latency, and checks no hold between the clocks.
+
+Both clock pins are on the south edge on M5, in the channel between
+``u_engine2`` and ``u_engine3`` (pin places under Outline). From ``clk`` one
+tree feeds the four engines' clock pins and the top's four integrated clock
+gates. Each engine has its own tree below a clock gate at its clock entry.
+Every clock gate is open while ``scan_en`` is high.
+
+Insertion delay, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 14 18
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - run
+   * - ``clk`` to the top's own registers, mean
+     - 486.6
+     - 364.2
+     - 294.4
+     - pme_mesh-route-4
+   * - ``clk`` to every register of both levels, least to most
+     - 483 to 597
+     -
+     - 282 to 376
+     - flat-timing-4
+   * - core skew across the hierarchy (limit 100)
+     - 113.5
+     -
+     - 93.5
+     - flat-timing-4
+   * - port registers, worst from the mean (limit 47.2)
+     - 75.5
+     - 64.8
+     - 59.9
+     - pme_mesh-route-4
+   * - ``apb_clk`` to its registers, mean
+     - 177.5
+     - 132.6
+     - 107.7
+     - pme_mesh-route-4
+   * - ``grid_engine`` clock pin to its registers, the Liberty's clock-tree
+       path, least to most
+     - 198.4 to 268.6
+     - 147.1 to 206.5
+     - 117.8 to 171.9
+     - grid_engine-signoff-6
+   * - clock slew at the registers, worst (limit 60)
+     -
+     - 50.7
+     -
+     - pme_mesh-route-4
+
+The mean to the top's own registers is the reference of the port shares. The
+engines' registers are not in it, and on average they see the clock later,
+through their own trees.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - figure
+     - value
+     - run
+   * - die
+     - 415.152 x 302.13 um
+     - pme_mesh-route-5
+   * - core
+     - 412.992 x 299.97 um, 1.08 um from each die edge
+     - pme_mesh-route-5
+   * - ``grid_engine``, each of four
+     - die 163.728 x 109.89 um, core 161.568 x 107.73 um
+     - grid_engine-signoff-6
+   * - engine places, lower left corners
+     - ``u_engine0`` (54.432, 191.160) um, ``u_engine1`` (230.160, 191.160)
+       um, both N; ``u_engine2`` (54.432, 1.080) um, ``u_engine3``
+       (230.160, 1.080) um, both FS
+     - pme_mesh-route-5
+   * - west edge
+     - 262 pins on M4 at 0.288 um pitch, y = 113.340 to 188.508 um
+     - pme_mesh-route-5
+   * - east edge
+     - 262 pins on M4 at 0.288 um pitch, y = 113.340 to 188.508 um
+     - pme_mesh-route-5
+   * - south edge
+     - 126 pins on M5 at 0.096 um pitch, x = 218.124 to 230.124 um
+     - pme_mesh-route-5
+   * - ``clk`` pin
+     - south edge, x = 218.124 um, M5
+     - pme_mesh-route-5
+   * - ``apb_clk`` pin
+     - south edge, x = 218.316 um, M5
+     - pme_mesh-route-5
+   * - M7 supply straps
+     - VSS and VDD pairs at 5.168 um pitch
+     - pme_mesh-route-5
+
+Pin places are the pins' centres, and the north edge has no pins. Each pin is
+0.288 um deep from the die edge and 0.024 um wide. On the west edge the pins
+run from south to north in the order ``atom_in_valid``, ``atom_in_ready``,
+``atom_in_last``, ``atom_in_data`` from bit 0, then the result stream in the
+same order. The east edge has ``grid_out`` and then ``grid_in`` in that order.
+The south edge runs from west to east through ``clk``, ``rst_n``, ``apb_clk``,
+``apb_rst_n``, the APB ports, ``scan_en``, ``scan_in`` and ``scan_out``. The
+routed database ``pme_mesh.odb`` is the reference for every pin.
+
+Signals route on M2 to M7 at the top and on M2 to M6 inside the engines. M7
+also carries the top's VSS and VDD straps in pairs. M8 and M9 carry only the
+supply grid, straps 2.0 um wide that alternate between VSS and VDD every
+2.5 um, so the chip must route nothing over the block.
+
+Power
+-----
+
+The block has one supply domain, VDD and VSS, always on. The kit's corners
+put VDD at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 56 24
+
+   * - pin
+     - layer
+     - shape
+     - run
+   * - ``VDD``
+     - M9
+     - 82 straps 2.0 um wide, centres at x = 8.58 + 5k um (k = 0 to 81),
+       y = 1.071 to 301.059 um
+     - pme_mesh-route-5
+   * - ``VSS``
+     - M9
+     - 82 straps 2.0 um wide, centres at x = 6.08 + 5k um (k = 0 to 81),
+       y = 1.071 to 301.059 um
+     - pme_mesh-route-5
+
+Bumps
+~~~~~
+
+The static IR-drop run feeds the M9 straps from bumps. We assume one VDD bump
+and one VSS bump every 50 um in x and in y, each a 16 um square pad that
+joins every M9 strap of its net beneath it. ``scripts/bump_sources.py`` turns
+that into feed points (2 um squares one strap width apart along those straps)
+and writes them into ``signoff/pme_mesh.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - figure
+     - value
+     - run
+   * - VDD bump centres
+     - x = 8.58 + 50i um (i = 0 to 8), y = 26.07 + 50j um (j = 0 to 5)
+     - pme_mesh-route-4
+   * - VSS bump centres
+     - x = 6.08 + 50i um, y as for VDD
+     - pme_mesh-route-4
+   * - bumps, feed points
+     - 54 and 1,248 for each net
+     - pme_mesh-route-4
+
+The model puts each VSS pad 2.5 um from a VDD pad, which a real bump map
+can't do. A chip map of the same density that staggers the two nets has not
+been run. The chip must give the block at least that density of bumps on
+both nets, or the figures below do not hold.
+
+IR drop
+~~~~~~~
+
+Each rail may drop 2% of the supply from the bumps to the cells, at the
+workload's power at TT. The partition takes 0.5% of it and the top the other
+1.5% (``ir_drop_pct`` in the two limits files), and ``make ir-sum`` adds the
+two levels' figures per rail against 2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 26 18 24
+
+   * - rail
+     - grid_engine (0.5%)
+     - pme_mesh (1.5%)
+     - sum (2%)
+     - runs
+   * - VDD
+     - 0.446%
+     - 1.283% (8.98 mV)
+     - 1.729%
+     - grid_engine-signoff-6, pme_mesh-route-4
+   * - VSS
+     - 0.458%
+     - 1.167% (8.17 mV)
+     - 1.625%
+     - grid_engine-signoff-6, pme_mesh-route-4
+
+The drop of the chip's package and bumps comes on top of these.
+
+Power figures
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure, TT, func mode
+     - value
+     - run
+   * - whole block on the bench's workload
+     - 288.9 mW
+     - pme_mesh-route-4
+   * - each ``grid_engine`` on the workload
+     - 58.7 mW
+     - grid_engine-signoff-6
+   * - standard cells of both levels in the bench's load window,
+       ``make power-windows``
+     - 295.9 mW
+     - pme_mesh-route-4
+   * - standard cells of both levels in the bench's idle window,
+       ``make power-windows``
+     - 3.45 mW (1.17% of the load window)
+     - pme_mesh-route-4
+
+The SRAMs and register files have no power model. Signoff adds an assumed
+6.0 mW for each atom-store SRAM and 3.0 mW for each register file, and these
+are in the two workload figures above. The two window figures count standard
+cells only, and ``power.txt`` in the hand-off lists the macros apart.
+
+Abstract and timing models
+--------------------------
+
+Each level has a LEF abstract and a Liberty model for SS, TT and FF, written
+by ``flow/abstract.tcl`` from the level's final database and its extracted
+parasitics. The top is placed from the partition's views, and the chip is
+meant to use the top's views the same way.
+
+* The LEF obstructs every layer that the level uses, over the block. The
+  outline is the LEF's ``SIZE``. The Liberty's ``area`` counts cells and
+  macros only (9,039 um2 for ``grid_engine`` against a die of 17,992 um2, run
+  grid_engine-signoff-6).
+* Each Liberty holds one corner. Its clock pin carries the level's insertion
+  delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the tree
+  of the level above balances the clock pin against it, as the top does for
+  the four engines.
+* The models are written without input drivers, so the chip's own driver on
+  each input counts in full.
+* The models hold the port arcs only. Slack at the chip with them leaves out
+  every path inside the block. Flat timing across both levels is a run of its
+  own (``make flat-timing``, last run flat-timing-4), and it does not pass
+  yet.
+* The port shares count from the mean clock arrival at the level's own
+  registers. In a flat session that mean takes in the engines' registers and
+  moves later, which gave the -17.1 ps on ``grid_out_ready`` in flat-timing-4.
+  A flat run at the chip should time these ports against the neighbours'
+  registers and not against the block's shares.
+
+The register files (``fakeregfile_128x64``, four in each engine) and the
+atom-store SRAMs (``fakeram7_256x256``, two at the top) have typical views
+only. Both levels derate their cells by 10% early and late, against 5% for
+everything else, so every slack through them is an estimate at SS and FF.
+Because every port is registered, the models' port arcs do not pass through
+them, but paths inside the levels do. The hold miss at the south SRAM (below)
+is one of those estimates.
+
+Scan
+----
+
+The block has 20 scan chains. Every flip-flop is a scan flop (``SDFH``), and
+each chain is stitched by location within one clock, so no chain crosses
+between clocks and none needs a lockup latch. ``SDFH`` has only an inverted
+output, so the data inverts at every stage. The scan-shift check of the final
+netlists traces every chain with its length and inversion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 18 20 22
+
+   * - chains
+     - clock
+     - owner
+     - flops a chain
+     - run
+   * - 0 to 3
+     - ``clk``, gated in the engine
+     - ``u_engine0``
+     - 1,696 or 1,697
+     - grid_engine-signoff-6
+   * - 4 to 7
+     - ``clk``, gated in the engine
+     - ``u_engine1``
+     - 1,696 or 1,697
+     - grid_engine-signoff-6
+   * - 8 to 11
+     - ``clk``, gated in the engine
+     - ``u_engine2``
+     - 1,696 or 1,697
+     - grid_engine-signoff-6
+   * - 12 to 15
+     - ``clk``, gated in the engine
+     - ``u_engine3``
+     - 1,696 or 1,697
+     - grid_engine-signoff-6
+   * - 16 to 18
+     - ``clk``
+     - top
+     - 4,653, 4,654, 4,654
+     - pme_mesh-route-4
+   * - 19
+     - ``apb_clk``
+     - top
+     - 657
+     - pme_mesh-route-4
+
+An engine's 6,785 flops are cut into four chains of equal count, so its
+chains differ by one flop at most. ``scan_in[4k]`` to ``scan_in[4k + 3]``
+and the matching ``scan_out`` are wired to the scan pins of ``u_engine<k>``
+with no top register between. The longest chain takes 46.5 us a load at
+10 ns. ``make scan-shift`` shifted a pattern through all 20 chains of the
+final netlists of run pme_mesh-route-4 with no failure.
+
+In shift (``SIGNOFF_MODE=shift``) ``scan_en`` is held high, every clock gate
+is open, and ``clk`` and ``apb_clk`` both run at 10 ns. Each chain shifts on
+its own clock, so the phase between the two clocks does not matter. In func
+``scan_en`` is held low and must stay low. ``scan_en`` is timed against
+``clk``, and its paths into the APB flops are bounded as a crossing. Capture
+runs in the functional mode, and no separate capture mode is constrained.
+
+Limits of the hand-off
+----------------------
+
+The block is not signed off. The top's last whole signoff run
+(pme_mesh-route-4) ends SIGNOFF FAIL, and no hand-off has been collected
+from the current databases. The partition is signed off in run
+grid_engine-signoff-6 (SIGNOFF PASS):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure, ``grid_engine``
+     - value
+     - run
+   * - worst setup slack, SS
+     - +7.9 ps
+     - grid_engine-signoff-6
+   * - worst hold slack, SS (FF: +5.1 ps)
+     - +0.3 ps
+     - grid_engine-signoff-6
+   * - clock skew
+     - 58.7 ps
+     - grid_engine-signoff-6
+   * - port skew
+     - 17.9 ps
+     - grid_engine-signoff-6
+
+Beyond the open items below, the hand-off has these limits.
+
+* Register files and SRAMs have typical views only, so every slack through
+  them is an estimate, and their power is assumed.
+* The top's LEF and Liberty are written only by ``make handoff``, and none
+  has been written yet.
+* The bump model is the one above, not the chip's map.
+
+``signoff/pending`` holds these open items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - item
+     - open
+   * - ``pme_mesh:slack``
+     - setup -19.8 ps at SS in the flow's extraction of run pme_mesh-route-5
+       (gather_mode to the frame transform's operand registers, launched from
+       a late clk_regs leaf and captured on an early transform_clk leaf with
+       5% OCV on both); hold -0.4 ps at FF on the north atom-store SRAM's
+       data inputs in the same report
+   * - ``skew``
+     - core skew across the hierarchy 113.5 ps at SS over 41,119 registers
+       against 100 ps (93.5 ps at FF passes), on the top of run
+       pme_mesh-route-4 (runs/flat-timing-4.rst)
+   * - ``flat_timing``
+     - func SS setup -17.1 ps from the input port grid_out_ready, whose
+       budget reference in a flat session includes the engines' registers;
+       func and shift FF hold -12.0 ps at the south SRAM's data inputs, as in
+       the top's own run; core skew at SS (runs/flat-timing-4.rst)
