@@ -75,3 +75,10 @@ FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(v
 # (hold +5.3 ps before and after), with no new route. The final database is
 # the swap's.
 FINAL_FROM := vt_swap
+# The swap keeps this setup margin on paths out of the engines. Flat timing
+# of release-1 read -1.2 ps from engine 0's sum_data[96] into the centre sum,
+# where the top's own timing read +19.7 ps: the engine's model has an ideal
+# edge at its clock pin, which the top's tree reaches with 98.5 ps of
+# transition at SS, and the engine's output came 19.0 ps later flat than its
+# model's arc gives.
+VT_SWAP_CROSSING_MARGIN_PS := 25

@@ -90,6 +90,61 @@ for {set round 1} {$round <= 6 && [worst max] < 0} {incr round} {
   }
 }
 
+# Crossings: the top times its hardened blocks through their timing models,
+# which are written with an ideal transition at the block's clock pin. Where
+# the top's tree reaches that pin with a slow edge, the block's own tree is
+# slower than its model says, and a path out of the block starts later than
+# the top sees it. Paths out of the blocks are swapped until they keep
+# VT_SWAP_CROSSING_MARGIN_PS in the top's timing (unset: none). Paths into a
+# block gain from the same late edge, so they get no margin here.
+set margin 0
+if {[info exists ::env(VT_SWAP_CROSSING_MARGIN_PS)] && $::env(VT_SWAP_CROSSING_MARGIN_PS) ne ""} {
+  set margin $::env(VT_SWAP_CROSSING_MARGIN_PS)
+}
+set block_cells {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(HARD_BLOCKS) [[$inst getMaster] getName]] >= 0} {
+    lappend block_cells [$inst getName]
+  }
+}
+# A search frees the paths of the one before, so their cells and slacks are
+# taken out at once
+proc crossing_search {slack_max count} {
+  global block_cells
+  set cells [get_cells $block_cells]
+  set insts {}
+  set worst 1e9
+  set pins [get_pins -of_objects $cells -filter "direction == output"]
+  foreach end [find_timing_paths -path_delay max -through $pins \
+                 -slack_max $slack_max -group_path_count $count -endpoint_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$end slack]])}]
+    lappend insts {*}[path_insts $end]
+  }
+  return [list $worst $insts]
+}
+proc crossing_worst {} {
+  return [lindex [crossing_search 1e9 1] 0]
+}
+if {$margin > 0 && [llength $block_cells] > 0} {
+  puts [format "vt_swap: crossings of %d blocks, worst setup %.1f ps, margin %s ps" \
+    [llength $block_cells] [crossing_worst] $margin]
+  for {set round 1} {$round <= 4 && [crossing_worst] < $margin} {incr round} {
+    set count 0
+    foreach inst [lindex [crossing_search $margin 200] 1] {
+      if {[dict exists $swapped [$inst getName]] || ![swappable $inst]} {
+        continue
+      }
+      swap $inst
+      incr count
+    }
+    puts [format "vt_swap: crossing round %d, %d cells, crossing setup %.1f ps, setup %.1f ps, hold %.1f ps" \
+      $round $count [crossing_worst] [worst max] [worst min]]
+    if {$count == 0} {
+      break
+    }
+  }
+}
+
 # Slew: the driver of each pin over its limit
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -129,6 +184,9 @@ foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50
 }
 puts [format "vt_swap: %d cells swapped, %d undone for hold, setup %.1f ps, hold %.1f ps" \
   [dict size $swapped] $undone [worst max] [worst min]]
+if {$margin > 0 && [llength $block_cells] > 0} {
+  puts [format "vt_swap: crossing setup %.1f ps" [crossing_worst]]
+}
 report_check_types -max_slew -violators
 foreach {name master} $swapped {
   puts "vt_swap: $name $master"
