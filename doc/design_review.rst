@@ -364,3 +364,20 @@ timing (flat-timing-5) were read path by path.
        (``::timing_model_view``).
      - ``make handoff`` writes the top's models from its final database.
        No check compares the models' arcs with and without the drivers.
+   * - S-6
+     - Flat timing of release-1 missed setup by 1.2 ps at SS on one path out
+       of engine 0 (``sum_data[96]`` into the centre sum's
+       ``west_data[119]``), which the top's own timing read at +19.7 ps. The
+       engines' timing models are written with an ideal edge at the clock
+       pin; the top's tree reaches the engines' clock pins with 98.5 ps of
+       transition at SS, so the engine's own tree, and the output with it,
+       come 19.0 ps later flat than the model's clock-to-output arc.
+     - medium
+     - The Vt swap keeps 25 ps of setup, in the top's timing, on every path
+       out of an engine (``VT_SWAP_CROSSING_MARGIN_PS``): 12 more cells to
+       SLVT, the top's worst such path +25.2 ps. The models still assume an
+       ideal clock edge, so the top reads hold into an engine optimistic by
+       about the same amount; only flat timing covers that.
+     - Flat timing of the swapped netlist on release-1's signoff parasitics:
+       worst crossing setup +18.3 ps at SS, flat timing passes. Whole runs:
+       pme_mesh-signoff-2 and flat-timing-6.
