@@ -33,7 +33,7 @@ pme_mesh,exceptions,8
 pme_mesh,hold_slack_ns,0.005263
 pme_mesh,max_delays_ns,0.943
 pme_mesh,period_ns,0.943
-pme_mesh,power_mw,281.972
+pme_mesh,power_mw,281.973
 pme_mesh,setup_slack_ns,0.004387
 pme_mesh,synth_cells,91445
 pme_mesh,timed_endpoints,63318
