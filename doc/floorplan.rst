@@ -242,7 +242,7 @@ vias over its 33 um width, which read 13 mV at its west end, and at 0.5 um
 it is fed like the others. These two figures come from the same estimate
 on a simplified load, which no run record holds either. On the current grid
 (M7 pairs at 5.168 um) signoff reads 9.07 mV (1.30%) on VDD and 9.38 mV
-(1.34%) on VSS, both at ``u_engine2`` (run pme_mesh-route-5).
+(1.34%) on VSS, both at ``u_engine2`` (run pme_mesh-signoff-2).
 
 Placement result
 ~~~~~~~~~~~~~~~~
@@ -294,8 +294,8 @@ At the top the clock feeds four instance pins and four clock gates
 (``clk_regs``, ``transform_clk``, ``stream_clk``, ``reduce_clk`` and
 ``grid_clk`` behind them), and each gated net gets a tree of its own. The
 builder balances the gated trees against the instances' insertion delay only
-by delay buffers at their roots, so the leaves still spread by 178 ps at SS
-(run pme_mesh-route-5, below). ``flow/pme_mesh/clock_balance.tcl`` then brings
+by delay buffers at their roots, so the leaves still spread by 152 ps at SS
+(run release-1, below). ``flow/pme_mesh/clock_balance.tcl`` then brings
 every leaf into one window, before timing repair:
 
 - The design is routed globally and every arrival is read on global-route
@@ -313,28 +313,45 @@ every leaf into one window, before timing repair:
 - Early leaves get delay buffers in front of their driver. Nothing is made
   earlier, so the window (80 ps) is placed over the latest leaf.
 
-In run pme_mesh-route-5 the leaves came in at 438 to 616 ps on the global
-route before the balance and at 538 to 622 ps after it. The latest leaves
-are seven ``grid_clk`` leaves whose branch buffer stands far from them, and
-they set the window, so the whole top carries about 40 ps more latency than
-its other leaves need. On the routed and extracted top, flat timing (run
-flat-timing-5) gives the top's registers 481 to 550 ps at SS, with a mean of
-489.8 ps. The top's own signoff in run pme_mesh-route-5, at its slow corner
-on the same parasitics, puts them at 498 to 548 ps (1st to 99th percentile,
-median 520 ps) and the engines' clock pins at 309 to 321 ps. Through the
-partition's clock-tree paths of 198.4 to 268.6 ps, derated by 5%, the
-engines' registers are then centred about 46 ps after the top's median. The
-record of run flat-timing-5 holds these figures. With 5% OCV on clock paths
-that split at the clock gates, a path between two gated trees loses about
-50 ps to the derates, more than the 19.8 ps by which run pme_mesh-route-5
-misses setup at SS.
-
-The balance now judges every engine's registers 46 ps later than global
-route and the timing model put them (``BALANCE_BLOCK_LATE_PS`` in
+The balance judges every engine's registers 46 ps later than global route
+and the timing model put them (``BALANCE_BLOCK_LATE_PS`` in
 ``flow/pme_mesh.mk``), so that they centre on the median of the top's own
 registers. This matters because the engines' port budgets are set against
-the mean arrival of their registers. Run pme_mesh-route-5 was built before
-this setting, and its result will come from the next top run.
+the mean arrival of their registers. The 46 ps come from run
+pme_mesh-route-5, built before this setting, where the engines' registers
+were centred that much after the top's median and core skew across the
+hierarchy was 141.0 ps at SS (run flat-timing-5).
+
+In run release-1 the balance took the 725 leaves (13,967 sinks) from 464.2
+to 616.4 ps on the global route to 536.4 to 616.9 ps after four rounds. The
+late ``grid_clk`` leaves, whose branch buffer stands far from them, still set
+the window, centred at 578.2 ps. Each engine's clock pin got two delay
+buffers, where run pme_mesh-route-5 had given it four. On the routed and
+extracted top that run pme_mesh-signoff-2 signed off, flat timing (run
+flat-timing-6) puts every register of both levels at 477.8 to 571.8 ps at SS
+and 284.8 to 363.0 ps at FF. Core skew across the hierarchy is then 94.0 ps
+at SS and 78.2 ps at FF, within 100 ps, and the mean arrival at the top's own
+registers is 488.1 ps at SS.
+
+With 5% OCV on clock paths that split at the clock gates, a path between two
+gated trees loses about 50 ps to the derates. Such paths made run
+pme_mesh-route-5 miss setup by 19.8 ps at SS. The routed top of run
+release-1 still missed setup at SS, by 9.1 ps as the Vt swap's timing reads
+it. The swap runs after routing and moves cells on failing paths to their
+SLVT twins, which changes no wire, and it took that miss to +4.4 ps, the
+worst setup slack that run pme_mesh-signoff-2 signs off.
+
+The engines' timing models are written with an ideal edge at their clock
+pin, but the top's tree reaches those pins with 98.5 ps of transition at SS.
+The engine's own tree, and every output with it, then comes about 19 ps
+later in flat timing than through the model (run flat-timing-6). The Vt
+swap therefore keeps 25 ps of setup, in the top's own timing, on every path
+out of an engine (``VT_SWAP_CROSSING_MARGIN_PS``). On the top of run
+pme_mesh-signoff-2 the swap left the worst such path at +25.2 ps, and flat
+timing reads the worst path across the engines' edge at +18.3 ps at SS (run
+flat-timing-6). Hold into an engine reads optimistic by about the same
+amount in the top's own timing, and only flat timing covers it. There the
+worst hold across the edge is +15.7 ps at FF (run flat-timing-6).
 
 Cell list
 ---------

@@ -11,11 +11,12 @@ and two atom-store SRAMs, on one supply. The arithmetic is in
 :doc:`interface`.
 
 Every figure below names the run that made it. The partition's figures come
-from run grid_engine-signoff-6, and the top's outline, pins and supply straps
-from run pme_mesh-route-5. The top's timing, IR-drop and power figures come
-from that run too, whose top was built on the partition of run
-grid_engine-signoff-6, from its flat timing (run flat-timing-5) and from its
-hand-off (run handoff-1).
+from run grid_engine-signoff-6. Run release-1 built both levels from an empty
+build, rebuilding that partition exactly, and run pme_mesh-signoff-2 signed
+off the top it built. The top's outline, pins, supply straps, timing, IR-drop
+and power figures come from that signoff run, from flat timing of the same
+netlists and parasitics (run flat-timing-6) and from their hand-off (run
+handoff-2).
 
 Hand-off
 --------
@@ -95,7 +96,15 @@ the SDC names and the netlist lacks fails the hand-off.
    * - instances off the approved list, every netlist and GDS of both
        levels
      - 0
-     - handoff-1
+     - handoff-2
+   * - ``grid_engine`` read back at TT, worst setup and hold slack, func
+       (shift)
+     - +144.4 and +4.9 ps (+6,875.2 and +55.7 ps)
+     - handoff-2
+   * - ``pme_mesh`` read back at TT, worst setup and hold slack, func
+       (shift)
+     - +123.6 and +8.4 ps (+486.1 and +14.5 ps)
+     - handoff-2
 
 ASAP7 has one set of RC rules, so the three SPEF files of a level carry the
 same parasitics. The corners differ only in the cells' Liberty.
@@ -176,7 +185,8 @@ shift. The stream ports keep their shares in ns in shift, against the 10 ns
 period.
 
 Timing assumes a ``BUFx4_ASAP7_75t_R`` driving every input, the clocks
-included, and 10 fF on every output.
+included, and 10 fF on every output. The timing models leave that driver out
+(see Abstract and timing models).
 
 Resets
 ------
@@ -282,30 +292,30 @@ Insertion delay, in ps:
      - FF
      - run
    * - ``clk`` to the top's own registers, mean
-     - 489.8
-     - 364.8
-     - 293.6
-     - pme_mesh-route-5
+     - 488.1
+     - 363.7
+     - 292.9
+     - pme_mesh-signoff-2
    * - ``clk`` to every register of both levels, least to most
-     - 481 to 622
+     - 477.8 to 571.8
      -
-     - 284 to 391
-     - flat-timing-5
+     - 284.8 to 363.0
+     - flat-timing-6
    * - core skew across the hierarchy (limit 100)
-     - 141.0
+     - 94.0
      -
-     - 107.5
-     - flat-timing-5
-   * - port registers, worst from the mean (limit 47.2)
-     - 22.6
-     - 19.3
-     - 17.7
-     - pme_mesh-route-5
+     - 78.2
+     - flat-timing-6
+   * - port registers, worst from the mean (limit 47.15)
+     - 26.0
+     - 20.8
+     - 17.3
+     - pme_mesh-signoff-2
    * - ``apb_clk`` to its registers, mean
-     - 193.7
-     - 145.6
-     - 119.9
-     - pme_mesh-route-5
+     - 192.9
+     - 145.2
+     - 119.7
+     - pme_mesh-signoff-2
    * - ``grid_engine`` clock pin to its registers, the Liberty's clock-tree
        path, least to most
      - 198.4 to 268.6
@@ -314,9 +324,9 @@ Insertion delay, in ps:
      - grid_engine-signoff-6
    * - clock slew at the registers, worst (limit 60)
      -
-     - 51.5
+     - 51.9
      -
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
 
 The mean to the top's own registers is the reference of the port shares. The
 engines' registers are not in it, and on average they see the clock later,
@@ -334,10 +344,10 @@ Outline and layers
      - run
    * - die
      - 415.152 x 302.13 um
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
    * - core
      - 412.992 x 299.97 um, 1.08 um from each die edge
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
    * - ``grid_engine``, each of four
      - die 163.728 x 109.89 um, core 161.568 x 107.73 um
      - grid_engine-signoff-6
@@ -345,25 +355,25 @@ Outline and layers
      - ``u_engine0`` (54.432, 191.160) um, ``u_engine1`` (230.160, 191.160)
        um, both N; ``u_engine2`` (54.432, 1.080) um, ``u_engine3``
        (230.160, 1.080) um, both FS
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
    * - west edge
      - 262 pins on M4 at 0.288 um pitch, y = 113.340 to 188.508 um
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
    * - east edge
      - 262 pins on M4 at 0.288 um pitch, y = 113.340 to 188.508 um
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
    * - south edge
      - 126 pins on M5 at 0.096 um pitch, x = 218.124 to 230.124 um
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
    * - ``clk`` pin
      - south edge, x = 218.124 um, M5
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
    * - ``apb_clk`` pin
      - south edge, x = 218.316 um, M5
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
    * - M7 supply straps
      - VSS and VDD pairs at 5.168 um pitch
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
 
 Pin places are the pins' centres, and the north edge has no pins. Each pin is
 0.288 um deep from the die edge and 0.024 um wide. On the west edge the pins
@@ -397,12 +407,12 @@ put VDD at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF).
      - M9
      - 82 straps 2.0 um wide, centres at x = 8.58 + 5k um (k = 0 to 81),
        y = 1.071 to 301.059 um
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
    * - ``VSS``
      - M9
      - 82 straps 2.0 um wide, centres at x = 6.08 + 5k um (k = 0 to 81),
        y = 1.071 to 301.059 um
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
 
 Bumps
 ~~~~~
@@ -422,13 +432,13 @@ and writes them into ``signoff/pme_mesh.toml``.
      - run
    * - VDD bump centres
      - x = 8.58 + 50i um (i = 0 to 8), y = 26.07 + 50j um (j = 0 to 5)
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
    * - VSS bump centres
      - x = 6.08 + 50i um, y as for VDD
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
    * - bumps, feed points
      - 54 and 1,248 for each net
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
 
 The model puts each VSS pad 2.5 um from a VDD pad, which a real bump map
 can't do. A chip map of the same density that staggers the two nets has not
@@ -441,7 +451,7 @@ IR drop
 Each rail may drop 2% of the supply from the bumps to the cells, at the
 workload's power at TT. The partition takes 0.5% of it and the top the other
 1.5% (``ir_drop_pct`` in the two limits files), and ``make ir-sum`` adds the
-two levels' figures per rail against 2%.
+two levels' figures per rail against 2% (it passes in run flat-timing-6).
 
 .. list-table::
    :header-rows: 1
@@ -456,12 +466,12 @@ two levels' figures per rail against 2%.
      - 0.446%
      - 1.296% (9.07 mV)
      - 1.742%
-     - grid_engine-signoff-6, pme_mesh-route-5
+     - grid_engine-signoff-6, pme_mesh-signoff-2
    * - VSS
      - 0.458%
      - 1.340% (9.38 mV)
      - 1.798%
-     - grid_engine-signoff-6, pme_mesh-route-5
+     - grid_engine-signoff-6, pme_mesh-signoff-2
 
 The drop of the chip's package and bumps comes on top of these.
 
@@ -477,7 +487,7 @@ Power figures
      - run
    * - top on the bench's workload, the engines as blocks
      - 282.0 mW
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
    * - each ``grid_engine`` on the workload
      - 58.7 mW
      - grid_engine-signoff-6
@@ -486,7 +496,7 @@ Power figures
 netlists with their TT parasitics and the activity of the workload run in
 its full-load window (3,192.5 to 9,710.5 ns) and its idle window, 2,100
 cycles with the clock running and no atoms (39,634.4 to 41,614.1 ns). In mW
-(run handoff-1):
+(run handoff-2):
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +510,7 @@ cycles with the clock running and no atoms (39,634.4 to 41,614.1 ns). In mW
    * - top's own logic
      - 81.2
      - 6.0 + 12.0
-     - 2.79
+     - 2.77
      - 0.26 + 12.0
    * - each ``grid_engine``
      - 53.8 to 55.0
@@ -510,15 +520,15 @@ cycles with the clock running and no atoms (39,634.4 to 41,614.1 ns). In mW
    * - whole block
      - 299.4
      - 99.4 + 60.0
-     - 3.20
+     - 3.19
      - 2.32 + 60.0
 
 Macro power is given twice: as the macros' Liberty views compute it from the
 activity on their pins, and as the value that the signoff limits state for
 each instance (6.0 mW for an atom-store SRAM, 3.0 mW for a register file),
 which signoff adds and which does not follow the window. Neither comes from a
-characterised layout. Idle standard-cell power is 1.07% of full load for the
-whole block, 3.44% for the top's own logic and 0.19% for an engine, whose
+characterised layout. Idle standard-cell power is 1.06% of full load for the
+whole block, 3.42% for the top's own logic and 0.19% for an engine, whose
 clock gate is closed when it has no work (limit 15%).
 
 Abstract and timing models
@@ -538,25 +548,56 @@ meant to use the top's views the same way.
   of the level above balances the clock pin against it, as the top does for
   the four engines.
 * The models are written without input drivers, so the chip's own driver on
-  each input counts in full.
+  each input counts in full. On the clock pins this means an ideal edge,
+  described below.
 * The models hold the port arcs only. Slack at the chip with them leaves out
   every path inside the block. Flat timing across both levels is a run of its
-  own (``make flat-timing``, last run flat-timing-5), and it does not pass
-  yet.
+  own (``make flat-timing``). Its last run, flat-timing-6, passes in func and
+  shift mode at SS and FF.
 * The port shares count from the mean clock arrival at the level's own
   registers. In a flat session that mean would take in the engines'
   registers and move later, so ``make flat-timing`` cuts the clock at the
-  engines' pins while the constraints are read (flat-timing-5). A flat run
-  at the chip should time these ports against the neighbours' registers and
-  not against the block's shares.
+  engines' pins while the constraints are read. A flat run at the chip
+  should time these ports against the neighbours' registers and not against
+  the block's shares.
+
+Every arc of a model starts from an ideal edge at the clock pin. The
+clock-to-output arcs are tabled against the output load only, and the setup,
+hold and clock-tree arcs are single values, so the transition at the clock
+pin changes nothing in timing with the models. In the layout a slower edge
+delays the level's whole tree, so every output comes later than the model
+says, and every input must be held longer after the edge than its hold arc
+states.
+
+We have measured this at the engines. The top's tree reaches their clock
+pins with 98.5 ps of transition at SS, and flat timing reads the paths out
+of an engine about 19 ps later than the top's own timing does through the
+model (run flat-timing-6). The top therefore keeps 25 ps of setup on every
+path out of an engine in its own timing (``VT_SWAP_CROSSING_MARGIN_PS``,
+worst such path +25.2 ps in run pme_mesh-signoff-2). Hold into an engine
+reads optimistic by about the same amount in the top's own timing, and only
+flat timing covers it (worst hold across the engines' edge +15.7 ps at FF,
+run flat-timing-6).
+
+The top's own model has the same ideal edge at ``clk`` and ``apb_clk``. Its
+signoff drove both clock pins, like every other input, with a
+``BUFx4_ASAP7_75t_R`` whose own input switches in zero time
+(``set_driving_cell`` in ``constraints/pme_mesh.sdc``, left out in the
+session that writes the models), and no slower edge was timed. The SDC
+files of the hand-off keep that driver on every input. The chip should
+drive ``clk`` with an edge at the pin at least as sharp as that
+buffer gives. Where it can't, it must allow margin on setup at the
+receivers of the block's outputs and on hold at the block's inputs. We have
+not measured that margin at the top's ports. The engines' 19 ps for 98.5 ps
+of transition gives its order. ``apb_clk`` runs at 10 ns, where such a
+margin is small against the APB shares, but its hold needs the same care.
 
 The register files (``fakeregfile_128x64``, four in each engine) and the
 atom-store SRAMs (``fakeram7_256x256``, two at the top) have typical views
 only. Both levels derate their cells by 10% early and late, against 5% for
 everything else, so every slack through them is an estimate at SS and FF.
 Because every port is registered, the models' port arcs do not pass through
-them, but paths inside the levels do. The hold miss at the north SRAM (below)
-is one of those estimates.
+them, but paths inside the levels do.
 
 Scan
 ----
@@ -600,19 +641,19 @@ netlists traces every chain with its length and inversion.
      - ``clk``
      - top
      - 4,653, 4,654, 4,654
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
    * - 19
      - ``apb_clk``
      - top
      - 657
-     - pme_mesh-route-5
+     - pme_mesh-signoff-2
 
 An engine's 6,785 flops are cut into four chains of equal count, so its
 chains differ by one flop at most. ``scan_in[4k]`` to ``scan_in[4k + 3]``
 and the matching ``scan_out`` are wired to the scan pins of ``u_engine<k>``
 with no top register between. The longest chain takes 46.5 us a load at
 10 ns. ``make scan-shift`` shifted a pattern through all 20 chains of the
-final netlists of run pme_mesh-route-5 with no failure.
+final netlists of run pme_mesh-signoff-2 with no failure (run flat-timing-6).
 
 In shift (``SIGNOFF_MODE=shift``) ``scan_en`` is held high, every clock gate
 is open, and ``clk`` and ``apb_clk`` both run at 10 ns. Each chain shifts on
@@ -624,10 +665,12 @@ runs in the functional mode, and no separate capture mode is constrained.
 Limits of the hand-off
 ----------------------
 
-The block is not signed off. The top's last whole signoff run
-(pme_mesh-route-5) ends SIGNOFF FAIL, so the views that run handoff-1
-collected from it are not signed off either. The partition is signed off in
-run grid_engine-signoff-6 (SIGNOFF PASS):
+Both levels are signed off. The partition is signed off in run
+grid_engine-signoff-6 and the top, built on it, in run pme_mesh-signoff-2
+(SIGNOFF PASS, 29 checks passed), and flat timing across both passes (run
+flat-timing-6). ``signoff/pending`` is empty, so no check passed under an
+open item. The views that run handoff-2 collected are those of these two
+signoff runs.
 
 .. list-table::
    :header-rows: 1
@@ -649,36 +692,40 @@ run grid_engine-signoff-6 (SIGNOFF PASS):
      - 17.9 ps
      - grid_engine-signoff-6
 
-Beyond the open items below, the hand-off has these limits.
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure, ``pme_mesh``
+     - value
+     - run
+   * - worst setup slack, SS
+     - +4.4 ps
+     - pme_mesh-signoff-2
+   * - worst hold slack, FF (SS: +15.7 ps)
+     - +5.3 ps
+     - pme_mesh-signoff-2
+   * - clock skew
+     - 64.6 ps
+     - pme_mesh-signoff-2
+   * - port skew, SS (limit 47.15 ps)
+     - 26.0 ps
+     - pme_mesh-signoff-2
+   * - worst slew, SS (limit 320 ps)
+     - 318.9 ps
+     - pme_mesh-signoff-2
+
+The hand-off has these limits.
 
 * Register files and SRAMs have typical views only, so every slack through
   them is an estimate, and their power is assumed.
 * The top's LEF and Liberty are written only by ``make handoff`` (run
-  handoff-1 wrote them from the top of pme_mesh-route-5). No check compares
-  their arcs with the routed top.
+  handoff-2 wrote them from the top of pme_mesh-signoff-2). No check
+  compares their arcs with the routed top.
+* The timing models of both levels assume an ideal edge at the clock pins
+  and ignore the transition there (see Abstract and timing models). The top
+  was signed off with a ``BUFx4_ASAP7_75t_R`` driving ``clk``. The chip must
+  drive ``clk`` with an edge at least that sharp, or allow margin on setup
+  at the receivers of the block's outputs and on hold at the block's inputs,
+  because timing with the top's model will not show the difference.
 * The bump model is the one above, not the chip's map.
-
-``signoff/pending`` holds these open items:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - item
-     - open
-   * - ``pme_mesh:slack``
-     - setup -19.8 ps at SS on 30 endpoints (``gather_mode`` to the frame
-       transform's operand registers, launched from a late ``clk_regs`` leaf
-       and captured on an early ``transform_clk`` leaf, with 5% OCV on
-       clock paths that split at the clock gates); hold -0.4 ps at FF on one
-       data input of the north atom-store SRAM (run pme_mesh-route-5)
-   * - ``pme_mesh:electrical``
-     - slew 328.7 ps at SS against 320 ps on one pin, in func and shift (run
-       pme_mesh-route-5)
-   * - ``skew``
-     - core skew across the hierarchy 141.0 ps at SS and 107.5 ps at FF
-       against 100 ps. The top's registers come in at 481 to 550 ps at SS and
-       the engines' up to 622 ps (run flat-timing-5).
-   * - ``flat_timing``
-     - func SS setup -19.8 ps and func and shift FF hold -0.4 ps, as in the
-       top's own run, and core skew at SS and FF (run flat-timing-5)
