@@ -37,6 +37,8 @@ release-1 (grid)      whole signoff    +7.9      0             +0.3  0         0
 release-1 (top)       whole signoff    +4.4      0             +5.3  0         0    92,227
 pme_mesh-signoff-2    whole signoff    +4.4      0             +5.3  0         0    92,227
 flat-timing-6         flat timing      +4.4      0             +5.3  -         -    -
+release-2 (grid)      whole signoff    +7.9      0             +0.3  0         0    9,063
+release-2 (top)       whole signoff    +4.4      0             +5.3  0         0    92,227
 ====================  ===============  ========  ============  ====  ========  ===  ===========
 
 Each run has a record beside this file, except pme_mesh-place-2 and
