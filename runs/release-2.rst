@@ -51,8 +51,8 @@ The two signoff runs, in full:
 
 Every figure equals pme_mesh-signoff-2, flat-timing-6 and
 grid_engine-signoff-6. The signoff list read at 18cc181 still held the
-flat-timing row, which signoff does not judge. The run took 5 hours 30
-minutes, and a CI run and another level's jobs ran beside it for part of
-that time. The hand-off views were not rebuilt on this build (handoff-2
+flat-timing row, which signoff does not judge. The run took 5 hours 18
+minutes. For part of that time the signoff run and the hand-off of
+pme_mesh-signoff-2 ran beside it, as did a CI run. The hand-off views were not rebuilt on this build (handoff-2
 built them from the same layouts).
 
