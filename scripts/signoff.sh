@@ -58,8 +58,10 @@ collect() {
 }
 
 # Thread counts are pinned so that a run repeats exactly. The partition's
-# signoff run (4 jobs) goes beside the top's layout (8 threads). Each level's
-# signoff run writes its figures to runs/signoff.csv (--record).
+# signoff run (4 jobs) goes beside the top's placement and clock tree (8
+# threads) and ends before the top's detailed route, which takes about 33 GB
+# of the machine's 47: beside that route, it ran the machine out of memory.
+# Each level's signoff run writes its figures to runs/signoff.csv (--record).
 
 # partition: layout and views, then its own signoff run beside the top
 step grid_engine_gds make gds LEVEL=grid_engine THREADS=8
@@ -67,9 +69,10 @@ step grid_engine_views make abstract LEVEL=grid_engine
 background grid_engine_signoff signoff run signoff/grid_engine.toml -j 4 --record --out build/signoff/grid_engine
 
 # top
+step pme_mesh_cts make cts LEVEL=pme_mesh THREADS=8
+collect grid_engine_signoff
 step pme_mesh_gds make gds LEVEL=pme_mesh THREADS=8
 step bump_points python3 scripts/bump_sources.py build/pme_mesh/final.def signoff/pme_mesh.toml --check
-collect grid_engine_signoff
 step pme_mesh_signoff signoff run signoff/pme_mesh.toml -j 8 --record --out build/signoff/pme_mesh
 
 # own checks on the final databases and netlists
