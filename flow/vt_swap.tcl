@@ -35,10 +35,16 @@ proc faster_master {master} {
   return $name
 }
 
-# Clock-tree cells keep their flavour, since the tree was balanced with them
+# Clock-tree cells keep their flavour, since the tree was balanced with them.
+# A timing path's pins run back through its launch clock's tree, so the
+# tree's cells are met here. Every clock cell of the flow has a name that
+# starts with clk: the builder's clkbuf and clkload, and the top's own
+# clktrunk, clkbranch, clkspine, clktap, clkroot, clkport and clkpad
+# (flow/pme_mesh/clock_trunk.tcl, clock_pad.tcl). Clock gates and their
+# clones keep u_icg in their names.
 proc swappable {inst} {
   set name [$inst getName]
-  if {[regexp {^(clkbuf|clkbal|delaybuf|clkload|cts)} $name] || [string match *u_icg* $name]} {
+  if {[regexp {^(clk|delaybuf|cts)} $name] || [string match *u_icg* $name]} {
     return 0
   }
   return [expr {[faster_master [[$inst getMaster] getName]] ne ""}]
