@@ -267,7 +267,7 @@ export MODEL_INPUT_SLEWS
 
 abstract: $(OUT)/$(LEVEL).lef $(MODEL_VIEWS)
 
-$(OUT)/abstract.hash: $(OUT)/$(ABSTRACT_FROM).odb flow/abstract.tcl flow/model_sides.py $(COMMON) FORCE
+$(OUT)/abstract.hash: $(OUT)/$(ABSTRACT_FROM).odb flow/write_model.sh flow/abstract.tcl flow/model_sides.py $(COMMON) FORCE
 	$(call hash_inputs,$(ABSTRACT_VARS))
 
 # A level with hardened blocks times through their models, so its own model
@@ -276,12 +276,8 @@ $(OUT)/abstract.hash: $(BLOCK_LIBS)
 
 # The corners run side by side, one thread each.
 define write_model
-{ CORNERS=$(1) THREADS=1 MODEL_CLOCK_SLEW=$(MODEL_CLOCK_SLEW_$(1)) openroad -no_splash -threads 1 -exit flow/abstract.tcl \
-  && $(PYTHON_EXE) flow/model_sides.py --nominal '$(OUT)/$(LEVEL)_$(1)_nominal_{slew}.lib' \
-    --slews '$(MODEL_INPUT_SLEWS)' --clock-slew $(MODEL_CLOCK_SLEW_$(1)) --arcs $(OUT)/$(LEVEL)_$(1)_arcs.tsv \
-    --late $(OUT)/$(LEVEL)_$(1)_late.lib --early $(OUT)/$(LEVEL)_$(1)_early.lib \
-  && cp $(OUT)/$(LEVEL)_$(1)_$(SINGLE_VIEW_$(1)).lib $(OUT)/$(LEVEL)_$(1).lib; \
-} > $(OUT)/logs/abstract_$(1).log 2>&1 & pids="$$pids $$!";
+flow/write_model.sh $(1) $(MODEL_CLOCK_SLEW_$(1)) $(SINGLE_VIEW_$(1)) $(PYTHON_EXE) \
+  > $(OUT)/logs/abstract_$(1).log 2>&1 & pids="$$pids $$!";
 endef
 
 $(OUT)/$(LEVEL).lef $(MODEL_VIEWS) &: $(OUT)/abstract.hash

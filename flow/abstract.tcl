@@ -44,6 +44,25 @@ if {$source eq "final"} {
   estimate_parasitics -placement
 }
 
+# A second session (MODEL_REFINE, a file of input names) searches the
+# inputs whose figures from the first disagree with its models, each on its
+# own, and writes only their figures.
+set refine {}
+if {[info exists ::env(MODEL_REFINE)] && $::env(MODEL_REFINE) ne ""} {
+  set handle [open $::env(MODEL_REFINE)]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      error "MODEL_REFINE names $name, which is no input"
+    }
+    lappend refine $port
+  }
+  close $handle
+  if {$refine eq {}} {
+    error "MODEL_REFINE $::env(MODEL_REFINE) names no input"
+  }
+}
+
 # Models at nominal delay, one for each data transition
 #
 # write_timing_model sets the SDC's derates aside, so its arcs carry no OCV,
@@ -51,12 +70,14 @@ if {$source eq "final"} {
 # report in the same session. Nothing is timed before the last of them. One
 # model after another matches a model written alone, byte for byte.
 set slews $::env(MODEL_INPUT_SLEWS)
-foreach slew $slews {
-  set_input_transition $slew $inputs
-  write_timing_model -library_name ${level}_$corner $out/${level}_${corner}_nominal_$slew.lib
-}
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+if {$refine eq {}} {
+  foreach slew $slews {
+    set_input_transition $slew $inputs
+    write_timing_model -library_name ${level}_$corner $out/${level}_${corner}_nominal_$slew.lib
+  }
+  if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  }
 }
 
 # Late and early figures of every arc
@@ -163,15 +184,45 @@ proc clock_figures {handle analysis} {
   }
 }
 
-set handle [open $out/${level}_${corner}_arcs.tsv w]
+# The search over all inputs orders paths by slack, so by the inputs' delays
+# too, and at an endpoint that other inputs' paths fill, an input's worst
+# path can rank below the four kept there. Searched on its own, its worst
+# path at each endpoint is the one with the least slack.
+proc refined_figures {handle analysis slew} {
+  global refine
+  foreach {side label} {max setup min hold} {
+    foreach rf {rise fall} {
+      foreach port $refine {
+        set margins {}
+        add_margins margins $side [find_timing_paths -path_delay $side -${rf}_from $port \
+                                     -group_path_count 64 -endpoint_path_count 1]
+        dict for {input margin} $margins {
+          puts $handle [format "%s\t%s\t%s\t%s\t%s\t%.4f" $analysis $slew $label $input $rf $margin]
+        }
+      }
+    }
+  }
+}
+
+if {$refine eq {}} {
+  set handle [open $out/${level}_${corner}_arcs.tsv w]
+} else {
+  set handle [open $out/${level}_${corner}_arcs_refined.tsv w]
+}
 foreach analysis {derated nominal} {
   if {$analysis eq "nominal"} {
     unset_timing_derate
   }
   foreach slew $slews {
     set_input_transition $slew $inputs
-    check_figures $handle $analysis $slew
+    if {$refine eq {}} {
+      check_figures $handle $analysis $slew
+    } else {
+      refined_figures $handle $analysis $slew
+    }
   }
-  clock_figures $handle $analysis
+  if {$refine eq {}} {
+    clock_figures $handle $analysis
+  }
 }
 close $handle

@@ -35,12 +35,28 @@ def read_figures(path):
     return figures
 
 
-class Sides:
-    """Offsets of one arc for the late and the early model."""
+def merge_refined(figures, refined):
+    """Input figures of a second session that searched some inputs on their
+    own. Both sessions' margins are margins of real paths, so the larger
+    one is the worse path."""
+    for key, value in refined.items():
+        if key[2] not in ("setup", "hold"):
+            raise ModelError(f"a refined figure is no setup or hold figure: {' '.join(key)}")
+        figures[key] = max(value, figures.get(key, value))
+    return figures
 
-    def __init__(self, figures, tolerance):
+
+class Sides:
+    """Offsets of one arc for the late and the early model.
+
+    With mismatches set, a nominal check that disagrees with the session
+    names its input there instead of stopping, so that a second session can
+    search that input on its own."""
+
+    def __init__(self, figures, tolerance, mismatches=None):
         self.figures = figures
         self.tolerance = tolerance
+        self.mismatches = mismatches
         self.used = set()
         self.worst_mismatch = 0.0
 
@@ -61,7 +77,11 @@ class Sides:
     def check(self, timing_type, pin, rf, slew, value):
         kind = timing_type.split("_")[0]
         nominal = self.get("nominal", slew, kind, pin, rf)
-        self.agree(value, nominal, f"{kind} {pin} {rf} at {slew} ps")
+        if self.mismatches is not None and abs(value - nominal) > self.tolerance:
+            self.mismatches.setdefault(pin, f"{kind} {rf} at {slew} ps: the model gives {value:.3f} ps "
+                                            f"and the session {nominal:.3f} ps")
+        else:
+            self.agree(value, nominal, f"{kind} {pin} {rf} at {slew} ps")
         return self.get("derated", slew, kind, pin, rf) - nominal
 
     def clock_side(self, timing_type, pin, rf, value):
@@ -216,13 +236,21 @@ def main():
     parser.add_argument("--early", required=True)
     parser.add_argument("--tolerance", type=float, default=0.5,
                         help="ps between the models' nominal checks and the session's (default 0.5)")
+    parser.add_argument("--mismatches",
+                        help="write the inputs whose nominal checks disagree with the session here, one a "
+                             "line, and exit with 3 and no models if there are any")
+    parser.add_argument("--refined", help="figures of a second session that searched some inputs on their own")
     args = parser.parse_args()
     try:
         slews = args.slews.split()
         values = [float(slew) for slew in slews]
         if len(slews) < 2 or values != sorted(set(values)):
             raise ModelError(f"--slews '{args.slews}' must hold two or more rising values")
-        sides = Sides(read_figures(args.arcs), args.tolerance)
+        figures = read_figures(args.arcs)
+        if args.refined:
+            figures = merge_refined(figures, read_figures(args.refined))
+        mismatches = {} if args.mismatches else None
+        sides = Sides(figures, args.tolerance, mismatches)
         models = []
         for slew in slews:
             path = args.nominal.format(slew=slew)
@@ -232,6 +260,13 @@ def main():
     except (ModelError, OSError, ValueError) as error:
         print(f"ERROR: {error}", file=sys.stderr)
         return 1
+    if mismatches:
+        with open(args.mismatches, "w") as handle:
+            handle.writelines(f"{pin}\n" for pin in sorted(mismatches))
+        for pin in sorted(mismatches):
+            print(f"{pin}: {mismatches[pin]}")
+        print(f"{len(mismatches)} inputs disagree with the session; no models written")
+        return 3
     for path, text in ((args.late, late), (args.early, early)):
         with open(path, "w") as handle:
             handle.writelines(text)
