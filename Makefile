@@ -362,14 +362,19 @@ ir-sum:
 #
 # The partition's abstract and timing models are copied, not rewritten,
 # because the top was closed against them. The top's own are written here
-# from its final database.
+# from its final database, with the partition's views held as they are
+# (make -o), so that a change to the model scripts since the signoff run
+# cannot remake them under a signed-off top.
 
 HANDOFF := build/handoff
+HANDOFF_BLOCK_VIEWS := build/grid_engine/grid_engine.lef \
+  $(foreach corner,$(MODEL_CORNERS),$(foreach view,_late _early,build/grid_engine/grid_engine_$(corner)$(view).lib) \
+    build/grid_engine/grid_engine_$(corner).lib)
 
 .PHONY: handoff handoff-check handoff-level offlist power-figures
 
 handoff: handoff-check offlist power-figures
-	$(MAKE) abstract LEVEL=pme_mesh ABSTRACT_FROM=final
+	$(MAKE) abstract LEVEL=pme_mesh ABSTRACT_FROM=final $(addprefix -o ,$(HANDOFF_BLOCK_VIEWS))
 	$(MAKE) handoff-level LEVEL=grid_engine
 	$(MAKE) handoff-level LEVEL=pme_mesh
 

@@ -614,6 +614,37 @@ derate their arcs a second time. ``constraints/pme_mesh.sdc`` sets a derate of
 1.0 on the engine instances, and a chip that reads the top's models must do
 the same on the top's instance.
 
+How the late and early figures are taken
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each corner's models come from one session (``flow/write_model.sh``, which
+runs ``flow/abstract.tcl`` and then ``flow/model_sides.py``). The session
+writes the nominal models first, then times every arc again with and
+without the SDC's derates.
+
+* The inputs are timed as ``write_timing_model`` times them. It drives each
+  input from an input delay with no clock, so an exception from one of the
+  SDC's clocks, such as the top's bounds between ``clk`` and ``apb_clk``,
+  does not touch its paths. The session leaves the SDC's input delays out
+  and drives every input from a virtual clock of its own, whose period
+  divides those of all clocks. A figure belongs to an input and the clock
+  of its check, as the model's arcs do.
+* ``flow/model_sides.py`` compares each nominal check of the models with
+  the session's figure. An input whose figures differ by more than 0.5 ps
+  is searched again, on its own, in a second session, because the search
+  over all inputs keeps four paths an endpoint and can miss an input's
+  worst path there. The comparison then runs again on both sessions'
+  figures, and any difference left stops the models.
+* At a level with hardened blocks, ``write_timing_model`` picks the latest
+  register behind a block's clock pin by the pin's arrival plus the block's
+  own tree, but writes the pin's arrival alone. The top's
+  ``max_clock_tree_path`` then lay below its ``min_clock_tree_path``. There
+  the clock-tree arcs are the session's figures, with each block's pin
+  counted with its model's own clock-tree arc (late model for the max
+  analysis, early for the min, as the level reads them). A level without
+  hardened blocks keeps ``write_timing_model``'s arcs, checked against the
+  session.
+
 Signoff reads one model a corner, the late one at SS and TT, where setup
 binds, and the early one at FF, where hold binds. Hold at SS and TT and
 setup at FF through the engines' outputs are then read with the other

@@ -5,7 +5,20 @@ source $::env(FLOW_DIR)/common.tcl
 # counts the clock port's driver into every arc.
 set ::timing_model_view 1
 set source $::env(ABSTRACT_FROM)
+
+# The SDC's input delays are left out of this session. write_timing_model
+# sets port delays aside in any case, and the figures below time the inputs
+# from virtual clocks of their own (set further down), as it times them
+# from an input delay with no clock. An exception from one of the SDC's
+# clocks then leaves their paths alone, as it does in the model, and each
+# clock's figures are those of the model's arcs to that clock. (OpenSTA
+# can't unset an input delay that has a reference pin, and the SDC sets
+# such delays.)
+rename ::set_input_delay ::model_sdc_set_input_delay
+proc ::set_input_delay {args} {}
 load_stage $out/$source.odb [expr {$source ne "placed"}]
+rename ::set_input_delay {}
+rename ::model_sdc_set_input_delay ::set_input_delay
 
 if {$source eq "placed"} {
   # Trial clock tree
@@ -91,14 +104,17 @@ if {$refine eq {}} {
 
 set many 1000000
 
+# A figure belongs to an input and the clock port of its check, as the
+# model's arcs do.
 proc add_margins {margins_name side path_ends} {
   upvar $margins_name margins
   foreach path_end $path_ends {
-    if {[$path_end target_clk] eq "NULL"} {
+    set clock [$path_end target_clk]
+    if {$clock eq "NULL"} {
       continue
     }
     set start [[$path_end path] start_path]
-    set input [get_full_name [$start pin]]
+    set input "[get_full_name [$start pin]] [get_full_name [lindex [get_property $clock sources] 0]]"
     set data [sta::time_sta_ui [expr {[$path_end data_arrival_time] - [$start arrival]}]]
     set clock [sta::time_sta_ui [$path_end target_clk_delay]]
     set check [sta::time_sta_ui [$path_end margin]]
@@ -118,9 +134,13 @@ proc check_figures {handle analysis slew} {
       set margins {}
       add_margins margins $side [find_timing_paths -path_delay $side -${rf}_from $inputs \
                                    -group_path_count $many -endpoint_path_count 4]
+      set found {}
+      foreach key [dict keys $margins] {
+        dict set found [lindex [split $key " "] 0] 1
+      }
       foreach port $inputs {
         set input [get_full_name $port]
-        if {![dict exists $margins $input]} {
+        if {![dict exists $found $input]} {
           add_margins margins $side [find_timing_paths -path_delay $side -${rf}_from $port \
                                        -group_path_count 64 -endpoint_path_count 1]
         }
@@ -156,9 +176,44 @@ proc clock_figures {handle analysis} {
 
   # Clock tree of each clock port, as its earliest and latest register
   # clock pin
+  #
+  # A hardened block's clock pin is written on its own, since its registers
+  # lie a whole tree further on: flow/model_sides.py adds the block's own
+  # clock-tree arcs to it. The falling edge's time is written with them,
+  # because a falling arrival counts from it.
+  global hard_blocks
   foreach clock [all_clocks] {
+    if {[$clock is_virtual]} {
+      continue
+    }
     set port [get_full_name [lindex [get_property $clock sources] 0]]
-    set pins [all_registers -clock [get_name $clock] -clock_pins]
+    set pins {}
+    set block_pins {}
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+      set master [get_property [$pin instance] ref_name]
+      if {[lsearch -exact $hard_blocks $master] >= 0} {
+        lappend block_pins [list $pin $master]
+      } else {
+        lappend pins $pin
+      }
+    }
+    foreach item $block_pins {
+      lassign $item pin master
+      foreach side {max min} {
+        foreach rf {rise fall} {
+          set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $rf $side]
+          if {$path eq "NULL"} {
+            error "no $side $rf clock arrival at [get_full_name $pin]"
+          }
+          puts $handle [format "%s\t-\tblock_%s\t%s %s %s\t%s\t%.4f" $analysis $side $port \
+                          [get_full_name $pin] $master $rf [sta::time_sta_ui [$path arrival]]]
+        }
+      }
+    }
+    if {$block_pins ne {}} {
+      puts $handle [format "%s\t-\tfall_edge\t%s\tfall\t%.4f" $analysis $port \
+                      [sta::time_sta_ui [lindex [$clock waveform] 1]]]
+    }
     foreach side {max min} {
       foreach rf {rise fall} {
         set first {}
@@ -184,10 +239,35 @@ proc clock_figures {handle analysis} {
   }
 }
 
-# The search over all inputs orders paths by slack, so by the inputs' delays
-# too, and at an endpoint that other inputs' paths fill, an input's worst
-# path can rank below the four kept there. Searched on its own, its worst
-# path at each endpoint is the one with the least slack.
+# The inputs switch at time zero of virtual clocks of their own, one for
+# each clock with its waveform, so that no exception from the SDC's clocks
+# meets their paths, as none meets them in write_timing_model, which times
+# them from an input delay with no clock. (A search does not report paths
+# from an input delay with no clock.) Each clock's registers are reached
+# from its own virtual clock only: between periods with no common multiple
+# in reach, OpenSTA pairs edges that move the figures by up to a period
+# (943 and 10,000 ps gave setup figures near 910,000 ps into apb_clk). With
+# one delay a clock on every input, a search orders an endpoint's paths by
+# their margins.
+set real_clocks [all_clocks]
+set add {}
+foreach clock $real_clocks {
+  set name model_[get_name $clock]
+  set waveform [lmap edge [$clock waveform] {sta::time_sta_ui $edge}]
+  create_clock -name $name -period [sta::time_sta_ui [$clock period]] -waveform $waveform
+  set_input_delay 0 -clock $name {*}$add $inputs
+  set add -add_delay
+  foreach other $real_clocks {
+    if {$other ne $clock} {
+      set_false_path -from [get_clocks $name] -to $other
+    }
+  }
+}
+
+# At an endpoint that other inputs' worse paths fill, an input's worst path
+# can rank below the four that the search over all inputs keeps there.
+# Searched on its own, its worst path at each endpoint is the one with the
+# least slack.
 proc refined_figures {handle analysis slew} {
   global refine
   foreach {side label} {max setup min hold} {
@@ -205,7 +285,8 @@ proc refined_figures {handle analysis slew} {
 }
 
 if {$refine eq {}} {
-  set handle [open $out/${level}_${corner}_arcs.tsv w]
+  set hard_blocks $::env(HARD_BLOCKS)
+set handle [open $out/${level}_${corner}_arcs.tsv w]
 } else {
   set handle [open $out/${level}_${corner}_arcs_refined.tsv w]
 }

@@ -35,6 +35,49 @@ def read_figures(path):
     return figures
 
 
+TREE_KINDS = {"min": "min_clock_tree_path", "max": "max_clock_tree_path"}
+
+
+def read_block_trees(paths):
+    """Clock-tree arcs of hardened blocks' models: {(cell, view, pin, side, rf): ps}.
+
+    The late model serves the level's max analysis and the early one its
+    min analysis, as the level reads them (read_liberty -max and -min)."""
+    trees = {}
+    for path in paths:
+        view = cell = pin = timing_type = sense = table = None
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                if match := LIBRARY.match(line):
+                    name = match.group(1)
+                    view = "late" if name.endswith("_late") else "early" if name.endswith("_early") else None
+                    if view is None:
+                        raise ModelError(f"{path}: library {name} is neither a late nor an early model")
+                elif match := CELL.match(line):
+                    cell = match.group(1).strip('"')
+                elif match := PIN.match(line):
+                    pin = match.group(1)
+                    timing_type = sense = None
+                elif TIMING.match(line):
+                    timing_type = sense = None
+                elif match := TIMING_TYPE.match(line):
+                    timing_type = match.group(1)
+                elif match := TIMING_SENSE.match(line):
+                    sense = match.group(1)
+                elif match := TABLE.match(line):
+                    table = match.group(2)
+                elif (match := VALUES.match(line)) and timing_type in TREE_KINDS.values() \
+                        and table in ("cell_rise", "cell_fall") and sense in (None, "positive_unate"):
+                    value = numbers(match.group(2))
+                    if len(value) != 1:
+                        raise ModelError(f"{path}:{number}: {timing_type} of {pin} is not a scalar")
+                    side = "min" if timing_type == TREE_KINDS["min"] else "max"
+                    trees[(cell, view, pin, side, table.split("_")[1])] = value[0]
+        if view is None or cell is None:
+            raise ModelError(f"{path} has no library or no cell")
+    return trees
+
+
 def merge_refined(figures, refined):
     """Input figures of a second session that searched some inputs on their
     own. Both sessions' margins are margins of real paths, so the larger
@@ -53,12 +96,14 @@ class Sides:
     names its input there instead of stopping, so that a second session can
     search that input on its own."""
 
-    def __init__(self, figures, tolerance, mismatches=None):
+    def __init__(self, figures, tolerance, mismatches=None, block_trees=None):
         self.figures = figures
         self.tolerance = tolerance
         self.mismatches = mismatches
+        self.block_trees = block_trees or {}
         self.used = set()
         self.worst_mismatch = 0.0
+        self.replaced = []
 
     def get(self, analysis, slew, kind, name, rf):
         key = (analysis, slew, kind, name, rf)
@@ -74,38 +119,100 @@ class Sides:
             raise ModelError(f"{what}: the model gives {model:.3f} ps and the session {nominal:.3f} ps, "
                              f"over {self.tolerance} ps apart")
 
-    def check(self, timing_type, pin, rf, slew, value):
+    def check(self, timing_type, pin, related, rf, slew, value):
+        """The check's late or early value: the nominal one moved by the
+        session's derated less nominal figure for the same input and clock.
+
+        Both figures are the largest margin over the input's paths to the
+        clock's registers. Where they disagree, with mismatches set, the
+        input is named for a search on its own."""
         kind = timing_type.split("_")[0]
-        nominal = self.get("nominal", slew, kind, pin, rf)
+        name = f"{pin} {related}"
+        nominal = self.get("nominal", slew, kind, name, rf)
+        shift = self.get("derated", slew, kind, name, rf) - nominal
+        what = f"{kind} {pin} ({related}) {rf} at {slew} ps"
         if self.mismatches is not None and abs(value - nominal) > self.tolerance:
-            self.mismatches.setdefault(pin, f"{kind} {rf} at {slew} ps: the model gives {value:.3f} ps "
-                                            f"and the session {nominal:.3f} ps")
+            self.mismatches.setdefault(pin, f"{kind} ({related}) {rf} at {slew} ps: the model gives "
+                                            f"{value:.3f} ps and the session {nominal:.3f} ps")
         else:
-            self.agree(value, nominal, f"{kind} {pin} {rf} at {slew} ps")
-        return self.get("derated", slew, kind, pin, rf) - nominal
+            self.agree(value, nominal, what)
+        return value + shift
+
+    def block_pins(self, analysis, side, port, rf):
+        """Arrivals at the hardened blocks' clock pins on a clock port,
+        each with its block's own clock tree added."""
+        arrivals = []
+        for key, value in self.figures.items():
+            if key[:3] != (analysis, "-", f"block_{side}") or key[4] != rf:
+                continue
+            fields = key[3].split(" ")
+            if len(fields) != 3:
+                raise ModelError(f"can't read the block clock pin '{key[3]}'")
+            clock_port, block_pin, cell = fields
+            if clock_port != port:
+                continue
+            view = "late" if side == "max" else "early"
+            tree = (cell, view, block_pin.rsplit("/", 1)[-1], side, rf)
+            if tree not in self.block_trees:
+                raise ModelError(f"no {view} {TREE_KINDS[side]} {rf} arc of {cell} pin {tree[2]} "
+                                 f"for {block_pin}: give its models with --block-models")
+            self.used.add(key)
+            arrivals.append(value + self.block_trees[tree])
+        return arrivals
+
+    def tree(self, analysis, edge, side, port, rf):
+        """The earliest or latest register clock pin of a clock port, the
+        registers inside hardened blocks included."""
+        key = (analysis, "-", f"tree_{edge}_{side}", port, rf)
+        values = []
+        if key in self.figures and self.figures[key] is not None:
+            self.used.add(key)
+            values.append(self.figures[key])
+        values += self.block_pins(analysis, side, port, rf)
+        if not values:
+            raise ModelError(f"no {analysis} tree_{edge}_{side} figure for {port} {rf}")
+        return min(values) if edge == "first" else max(values)
 
     def clock_side(self, timing_type, pin, rf, value):
+        """The arc's nominal value and its late and early offsets."""
         if timing_type == "rising_edge":
             nominal = self.get("nominal", "-", "output_max", pin, rf)
             late = self.get("derated", "-", "output_max", pin, rf) - nominal
             early = self.get("derated", "-", "output_min", pin, rf) - nominal
-            return late, early
+            return value, late, early
         # The clock tree arcs are the earliest and the latest register
         # clock pin. The falling ones count from the falling edge, so only
         # the rising ones can be compared with the session.
+        #
+        # Behind a hardened block's clock pin, write_timing_model picks the
+        # pin by its arrival plus the block's own tree but writes the
+        # arrival alone, so a level with hardened blocks gets a latest
+        # register earlier than its earliest. Its clock-tree arcs are the
+        # session's figures, with the blocks' trees added.
         edge = "first" if timing_type == "min_clock_tree_path" else "last"
         reference = "min" if edge == "first" else "max"
-        nominal = self.get("nominal", "-", f"tree_{edge}_{reference}", pin, rf)
+        with_blocks = any(key[2].startswith("block_") and key[3].split(" ")[0] == pin for key in self.figures)
+        nominal = self.tree("nominal", edge, reference, pin, rf)
+        late = self.tree("derated", edge, "max", pin, rf) - nominal
+        early = self.tree("derated", edge, "min", pin, rf) - nominal
+        if with_blocks:
+            base = nominal
+            if rf == "fall":
+                base -= self.get("nominal", "-", "fall_edge", pin, "fall")
+                self.get("derated", "-", "fall_edge", pin, "fall")
+            self.replaced.append(f"{timing_type} {pin} {rf}: {value:.3f} ps in the model, "
+                                 f"{base:.3f} ps with the blocks' trees")
+            return base, late, early
         if rf == "rise":
             self.agree(value, nominal, f"{timing_type} {pin} {rf}")
-        late = self.get("derated", "-", f"tree_{edge}_max", pin, rf) - nominal
-        early = self.get("derated", "-", f"tree_{edge}_min", pin, rf) - nominal
-        return late, early
+        return value, late, early
 
 
 PIN = re.compile(r'^\s*pin\("([^"]+)"\)\s*\{')
 TIMING = re.compile(r"^\s*timing\(\)\s*\{")
 TIMING_TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)\s*;")
+TIMING_SENSE = re.compile(r"^\s*timing_sense\s*:\s*(\w+)\s*;")
+CELL = re.compile(r"^\s*cell\s*\(\s*([^)\s]+)\s*\)\s*\{")
 RELATED_PIN = re.compile(r'^\s*related_pin\s*:\s*"([^"]+)"\s*;')
 TABLE = re.compile(r"^(\s*)(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)"
                    r"\((\w+)\)\s*\{")
@@ -190,7 +297,7 @@ def split_models(models, slews, clock_slew, sides):
                     value = numbers(text)
                     if len(value) != 1:
                         raise ModelError(f"{source}:{number + 1}: {timing_type} of {pin} is not a scalar")
-                    merged.append(value[0] + sides.check(timing_type, pin, rf, slew, value[0]))
+                    merged.append(sides.check(timing_type, pin, related, rf, slew, value[0]))
                 late_lines = early_lines = [f'{indent}index_1("{axis([clock_slew])}");\n',
                                             f'{indent}index_2("{slew_axis}");\n',
                                             f'{indent}values("{",".join(f"{value:.5f}" for value in merged)}");\n']
@@ -205,7 +312,9 @@ def split_models(models, slews, clock_slew, sides):
                             > CLOCK_SIDE_TOLERANCE:
                         raise ModelError(f"{path}:{number + 1}: {timing_type} {table} of {pin} moves with "
                                          f"the data transition")
-                late_shift, early_shift = sides.clock_side(timing_type, pin, rf, value[0])
+                base, late_shift, early_shift = sides.clock_side(timing_type, pin, rf, value[0])
+                if base != value[0]:
+                    value = [v - value[0] + base for v in value]
                 late_lines = [f'{values.group(1)}values("{",".join(f"{v + late_shift:.5f}" for v in value)}");\n']
                 early_lines = [f'{values.group(1)}values("{",".join(f"{v + early_shift:.5f}" for v in value)}");\n']
                 tables += 1
@@ -240,6 +349,8 @@ def main():
                         help="write the inputs whose nominal checks disagree with the session here, one a "
                              "line, and exit with 3 and no models if there are any")
     parser.add_argument("--refined", help="figures of a second session that searched some inputs on their own")
+    parser.add_argument("--block-models", nargs="*", default=[],
+                        help="late and early models of the level's hardened blocks, as the session read them")
     args = parser.parse_args()
     try:
         slews = args.slews.split()
@@ -250,7 +361,7 @@ def main():
         if args.refined:
             figures = merge_refined(figures, read_figures(args.refined))
         mismatches = {} if args.mismatches else None
-        sides = Sides(figures, args.tolerance, mismatches)
+        sides = Sides(figures, args.tolerance, mismatches, read_block_trees(args.block_models))
         models = []
         for slew in slews:
             path = args.nominal.format(slew=slew)
@@ -270,6 +381,8 @@ def main():
     for path, text in ((args.late, late), (args.early, early)):
         with open(path, "w") as handle:
             handle.writelines(text)
+    for line in sides.replaced:
+        print(line)
     print(f"{tables} tables over {len(slews)} data transitions, nominal checks within "
           f"{sides.worst_mismatch:.3f} ps of the session")
     return 0
