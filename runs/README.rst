@@ -44,6 +44,7 @@ pme_mesh-clock-1       global route     +9.8      0             +14.6  0        
 grid_engine-clock-1    signoff timing   +8.9      0             +9.0   0         0    -
 pme_mesh-clock-2       global route     +10.0     0             +14.6  0         -    91,964
 grid_engine-clock-2    whole signoff    +13.5     0             +9.9   0         0    9,146
+pme_mesh-model-1       models           -         -             -      -         -    -
 =====================  ===============  ========  ============  =====  ========  ===  ===========
 
 Each run has a record beside this file, except pme_mesh-place-2 and
@@ -54,7 +55,8 @@ grid_engine-signoff-6 judged, and ``grid_engine-place-2.png`` a placement of
 the partition's first outline, from before the resize.
 ``flat-timing-*.rst`` are the flat timing runs across the engine copies,
 ``edge-agreement-*.rst`` the comparisons of the top's own timing with flat
-timing across the engines' edge, and ``handoff-*.rst`` the hand-off runs
+timing across the engines' edge, ``pme_mesh-model-1.rst`` the top's own
+timing model, and ``handoff-*.rst`` the hand-off runs
 (``make handoff``).
 ``flow-settings.rst`` is not a run. It gives the runs behind the values in
 the flow's settings files and the findings behind the stage scripts'

@@ -130,5 +130,7 @@ bounded by maximum delays that ignore clock latency
 (``constraints/pme_mesh.sdc``). A fourth attempt left out every path end
 constrained by such a maximum delay and stopped on the same figures, so
 those paths are not the cause, and which path the session took was not
-looked at. This is open: ``make abstract LEVEL=pme_mesh``, and with it ``make handoff``,
-fails until the session's figures follow the model's arcs clock by clock.
+looked at. ``make abstract LEVEL=pme_mesh``, and with it ``make handoff``,
+failed here. Run pme_mesh-model-1 found the causes (a hidden worst path,
+figures over all clocks, the SDC's clocks on the inputs, and the clock-tree
+arcs behind the engines) and the top's model now passes the self-check.
