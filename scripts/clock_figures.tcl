@@ -270,6 +270,9 @@ foreach end $ends {
     [expr {$common eq "" ? "port" : [$common getName]}] $start_name $end_name]
 }
 puts "  register paths between local trees among the worst [llength $ends] endpoints: [llength $rows] ($gate_ends clock-gate enables left out)"
+if {![llength $rows]} {
+  fail "no register path between two local trees among the worst [llength $ends] endpoints: raise FIGURE_PATHS"
+}
 set worst_uncommon 0.0
 set worst_loss 0.0
 foreach row $rows {
