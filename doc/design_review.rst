@@ -410,7 +410,9 @@ release-1.0 figures. Runs that do not exist yet are named as such.
      - Runs pme_mesh-clock-1 and pme_mesh-clock-2: skew and latency per
        domain after the tree and at global route. On the new engine core
        skew is 69.4 ps at SS and 45.4 ps at FF at global route
-       (pme_mesh-clock-2). Flat timing has not been run on release 1.1.
+       (pme_mesh-clock-2). On the routed top, 76.7 ps at SS (over the goal
+       of 70, within the limit) and 51.8 ps at FF (release-3); flat timing
+       on that run: see release-3.
    * - CS-2
      - A Liberty arc has one value, so a 5% derate on the engine's own tree
        of about 233 ps, applied at the top, can't be right for setup and
@@ -421,8 +423,9 @@ release-1.0 figures. Runs that do not exist yet are named as such.
        swap's crossing margin stays until flat timing agrees with the top's
        own timing within 5 ps.
      - Run edge-agreement-1 on release 1.0's layouts (within 2.7 ps when the
-       model's clock transition matches the pin's). Not yet run on release
-       1.1's layouts.
+       model's clock transition matches the pin's) and edge-agreement-2 on
+       release 1.1's (within 2.1 ps). The margin stayed in release 1.1's
+       build, which began before edge-agreement-2 (release-3).
    * - CS-3
      - The two innermost taps of an H-tree share only its root, so the
        centre logic would diverge about 120 ps above its taps.
@@ -432,5 +435,6 @@ release-1.0 figures. Runs that do not exist yet are named as such.
        registers diverge at that tap.
      - Runs pme_mesh-clock-1 and pme_mesh-clock-2, uncommon clock path:
        worst 324.4 and 357.5 ps at SS between trees that diverge at the
-       split, and 150 to 220 ps between pairs within one tap region. The
-       goal of about 200 ps is missed (see pme_mesh-clock-1).
+       split, and 150 to 220 ps between pairs within one tap region, and
+       371.8 ps on the routed top (release-3). The goal of about 200 ps is
+       missed (see pme_mesh-clock-1).

@@ -401,7 +401,28 @@ path that the two do not share. Pairs within one tap region carry 150 to 220
 ps. The far west trees are slow because their regions run the height of the
 atom-store column (551 to 827 registers over about 200 um) and their taps
 are 100 um of wire beyond a segment driver that is itself 100 um from the
-split. The routed top of release 1.1 and its flat timing have not been run.
+split.
+
+On the routed top of release 1.1 (run release-3, final database with the
+flow's extraction):
+
+=============================================  ===========  ===========
+final top (release-3)                          SS           FF
+=============================================  ===========  ===========
+transition at the engines' clock pins (ps)     12.1-13.3    7.9-8.8
+engines' clock pins (ps)                       263.8-269.1  173.1-177.4
+top registers, latest less earliest (ps)       76.7         51.8
+core skew with the engines' registers (ps)     76.7         51.8
+worst uncommon clock path, top to top (ps)     371.8        225.1
+its derate loss (ps)                           34.5         21.5
+=============================================  ===========  ===========
+
+The engines' registers lie inside the top's window at both corners, so the
+core skew is the top's own. At SS it grew from 69.4 ps at global route (run
+pme_mesh-clock-2) to 76.7 ps, over the goal of 70 ps and within the limit
+of 100 ps: the earliest registers are on the grid gate's clone ``e3_1``
+(517.5 ps) and the latest on the grid gate's own tree in the centre, whose
+524 registers spread over 63.5 ps up to 594.2 ps.
 
 Release 1.0
 ~~~~~~~~~~~

@@ -338,13 +338,14 @@ The mean to the top's own registers is the reference of the port shares. The
 engines' registers are not in it, and on average they see the clock later,
 through their own trees.
 
-In release 1.1 only the engine's tree has been measured on a routed layout.
-Its late model puts the registers 273.9 to 307.4 ps after the clock pin at
-SS and 164.6 to 192.8 ps at FF, at the clock transition it was written at
-(run grid_engine-clock-1). The top of release 1.1 has not been routed, so
-its insertion delays are not measured yet. At global route its local trees
-are padded to the engines' register latency, about 490 ps at SS (run
-pme_mesh-clock-1), which gives their order only.
+In release 1.1 the engine's late model puts its registers 273.9 to 307.4
+ps after the clock pin at SS and 164.6 to 192.8 ps at FF, at the clock
+transition it was written at (run grid_engine-clock-1). On the routed top
+of release 1.1 the top's registers see ``clk`` 517.5 to 594.2 ps after the
+pin at SS and 319.4 to 371.2 ps at FF, and the engines' registers 534.9 to
+574.4 ps and 336.1 to 369.5 ps, with their pins at 263.8 to 269.1 ps and
+173.1 to 177.4 ps (run release-3, final database with the flow's
+extraction).
 
 Outline and layers
 ------------------
@@ -678,9 +679,12 @@ level above must therefore give each clock pin the transition of the model.
 With a model written at the transition that its pin sees, the top's own
 timing agreed with flat timing within 2.7 ps on paths into and out of each
 engine, in setup at SS and hold at FF (run edge-agreement-1, on release
-1.0's layouts). This has not been run on release 1.1's layouts. Until it
-agrees there within 5 ps, the top's Vt swap keeps 25 ps of setup on every
-path out of an engine (``VT_SWAP_CROSSING_MARGIN_PS``).
+1.0's layouts). On release 1.1's layouts it agrees within 2.1 ps (run
+edge-agreement-2). That run came after the release build had begun, so
+release 1.1's Vt swap still kept 25 ps of setup on every path out of an
+engine (``VT_SWAP_CROSSING_MARGIN_PS``). Without it the swap would have
+taken 99 cells instead of 133; the margin goes once a whole run without it
+is signed off.
 
 Models of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~
