@@ -410,9 +410,9 @@ release-1.0 figures. Runs that do not exist yet are named as such.
      - Runs pme_mesh-clock-1 and pme_mesh-clock-2: skew and latency per
        domain after the tree and at global route. On the new engine core
        skew is 69.4 ps at SS and 45.4 ps at FF at global route
-       (pme_mesh-clock-2). On the routed top, 76.7 ps at SS (over the goal
-       of 70, within the limit) and 51.8 ps at FF (release-3); flat timing
-       on that run: see release-3.
+       (pme_mesh-clock-2). On the routed top flat timing reads 80.1 ps at
+       SS (over the goal of 70, within the limit) and 70.1 ps at FF
+       (release-3).
    * - CS-2
      - A Liberty arc has one value, so a 5% derate on the engine's own tree
        of about 233 ps, applied at the top, can't be right for setup and

@@ -417,12 +417,15 @@ worst uncommon clock path, top to top (ps)     371.8        225.1
 its derate loss (ps)                           34.5         21.5
 =============================================  ===========  ===========
 
-The engines' registers lie inside the top's window at both corners, so the
-core skew is the top's own. At SS it grew from 69.4 ps at global route (run
-pme_mesh-clock-2) to 76.7 ps, over the goal of 70 ps and within the limit
-of 100 ps: the earliest registers are on the grid gate's clone ``e3_1``
-(517.5 ps) and the latest on the grid gate's own tree in the centre, whose
-524 registers spread over 63.5 ps up to 594.2 ps.
+Through the engines' late models their registers lie inside the top's
+window at both corners. Flat timing of the same run, with the engines'
+own netlists, puts them up to 597.6 ps at SS and gives a core skew of
+80.1 ps at SS and 70.1 ps at FF (94.0 and 78.2 ps in release 1.0). At SS
+that grew from 69.4 ps at global route (run pme_mesh-clock-2), over the
+goal of 70 ps and within the limit of 100 ps: the earliest registers are on
+the grid gate's clone ``e3_1`` (517.5 ps) and the latest top registers on
+the grid gate's own tree in the centre, whose 524 registers spread over
+63.5 ps up to 594.2 ps.
 
 Release 1.0
 ~~~~~~~~~~~

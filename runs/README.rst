@@ -45,6 +45,9 @@ grid_engine-clock-1    signoff timing   +8.9      0             +9.0   0        
 pme_mesh-clock-2       global route     +10.0     0             +14.6  0         -    91,964
 grid_engine-clock-2    whole signoff    +13.5     0             +9.9   0         0    9,146
 pme_mesh-model-1       models           -         -             -      -         -    -
+release-3 (grid)       whole signoff    +13.5     0             +9.9   0         0    9,146
+release-3 (top)        whole signoff    +0.2      0             +0.4   0         0    92,025
+edge-agreement-2       models           -         -             -      -         -    -
 =====================  ===============  ========  ============  =====  ========  ===  ===========
 
 Each run has a record beside this file, except pme_mesh-place-2 and
