@@ -78,7 +78,8 @@ FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(v
 
 # Final database, from the Vt swap of the routed top, which needs no new route
 FINAL_FROM := vt_swap
-# Setup kept on paths out of the engines until flat timing agrees with the top's own timing there
+# Setup kept on paths out of the engines until a whole run without it is signed off; flat timing
+# agrees with the top's own timing there within 2.1 ps (run edge-agreement-2)
 VT_SWAP_CROSSING_MARGIN_PS := 25
 
 # Timing models
