@@ -438,3 +438,87 @@ release-1.0 figures. Runs that do not exist yet are named as such.
        split, and 150 to 220 ps between pairs within one tap region, and
        371.8 ps on the routed top (release-3). The goal of about 200 ps is
        missed (see pme_mesh-clock-1).
+
+Review of the PROGRESS register for release 1.2
+-----------------------------------------------
+
+The register that release 1.2 adds (``PROGRESS``, :doc:`interface`) and
+the ECO that builds it on release 1.1's routed top were worked through
+before the change was made. Runs named ``pme_mesh_progress-*`` are the ECO's
+records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER-1
+     - Counting atoms as "second beats taken" goes on after a lost beat: with
+       beat 1 of atom 99 lost, beat 0 of atom 100 is paired as its second
+       beat and every later atom still counts, so the count after the error
+       reads about 511 and says nothing about where the run went wrong. The
+       host could not locate the bad record either, since the framing check
+       sees only the last flag.
+     - high
+     - An atom counts when it is stored, which needs the framing check of
+       its beat 1 to pass, and counting stops at the run's first framing
+       error. The specification states that ``ATOMS`` gives the atoms stored
+       before the error was detected, not where a beat was lost.
+     - ``test=framing``: a lost beat 0 and a lost beat 1 early in a
+       512-atom run, a last flag early and late, on ``atom_in`` and on
+       ``grid_in``, with ``PROGRESS`` read after each against the bench's
+       count.
+   * - ER-2
+     - "Zero after a reset of either domain until the next run" and "counts
+       of the current run" contradict each other when ``apb_rst_n`` pulses
+       alone at atom 200 of a run that goes on: the next status word brings
+       back about 201.
+     - high
+     - ``PROGRESS`` is a copy of core state like ``STATE``. A core reset
+       clears the counters. An APB reset alone clears only the copy, which
+       reads zero until the first status word after the reset arrives
+       (edge 3 after ``apb_rst_n`` rises) and then the core's counts.
+     - ``test=apb_reset``, ``test=core_reset``, ``test=min_reset`` and
+       ``test=config_change``: each reset alone in mid-traffic and both
+       together, a read in the first ``apb_clk`` cycle after each reset ends
+       and at the stated edges.
+   * - ER-3
+     - Counters placed beside atom input and result stream at the west end
+       but clocked from the sequencer's centre leaves would need about 150 um
+       of unbuffered clock wire on a leaf that nothing may repair, with an
+       uncommon clock path over 400 ps and hold at FF on every counter bit.
+     - high
+     - The counters stand at the spine centre beside the status sender on
+       the sequencer's leaves. One event flop at each source, on its own
+       local tree, toggles per atom or result, and the centre counts the
+       toggles. No new clock wire is longer than the leaf's own.
+     - ECO run record: each new flop's leaf and wire length, latency and
+       skew of the touched trees before and after, the worst new paths and
+       hold at FF.
+   * - ER-4
+     - Registers copied under new names (``eco_ff_n``) have no partner in
+       the patched reference netlist, so equivalence could not prove
+       ``apb_prdata``, ``apb_pslverr`` or the counters, and the except list
+       and the chain order would name cells that a later comparison does not
+       find.
+     - high
+     - New registers take their names from the patched netlist, and only
+       new gates and nets get new names. A register whose cone changed keeps
+       its instance, place and clock, and only its D cone is reconnected.
+     - signoff equivalence of the ECO configuration
+       (``signoff/pme_mesh_progress.toml``) against the patched synthesis.
+   * - ER-5
+     - A repair that upsizes an existing gate on a path that lost a few ps
+       to new load meets locked neighbours and fillers in a routed database:
+       the wider cell overlaps one, its wires end on old pin shapes, and
+       legalising it moves a cell that the frozen placement keeps.
+     - medium
+     - Existing cells only change threshold flavour (same footprint and
+       pins) within the SLVT cap. Every other repair uses new cells in free
+       sites.
+     - Frozen placement in the ECO configuration, and DRC and LVS of the
+       ECO's GDS.

@@ -130,7 +130,8 @@ APB registers
 APB transfers take two ``apb_clk`` cycles, with ``apb_pready`` high in the
 access phase. Addresses are byte addresses, word aligned. A read of an address
 not listed below returns zero with ``apb_pslverr`` high, and a write to it
-changes nothing and sets ``apb_pslverr``.
+changes nothing and sets ``apb_pslverr``. A write to a read-only register
+changes nothing and is answered without ``apb_pslverr``.
 
 =======  ==============  ======  ===========  ===========================================
 offset   name            access  reset        fields
@@ -138,6 +139,7 @@ offset   name            access  reset        fields
 0x000    ``CTRL``        W       0            bit 0 ``RUN``, bit 1 ``ABORT``; reads zero
 0x004    ``STATUS``      R       see below    run state, see below
 0x008    ``ATOM_COUNT``  RW      512          bits 9:0, 1 to 512
+0x00C    ``PROGRESS``    R       0            run progress, see below (from release 1.2)
 0x010    ``BOX_R00``     RW      0            Q7.24
 0x014    ``BOX_R01``     RW      0            Q7.24
 0x018    ``BOX_R02``     RW      0            Q7.24
@@ -184,6 +186,41 @@ bits   name                meaning
 ``STALE_GRID`` are cleared by a run command and when the run starts. ``DONE``
 is set when a run ends normally, the others when their event happens. After a
 reset of either domain they read zero.
+
+``PROGRESS`` is present from release 1.2; in release 1.1 offset 0x00C is
+unmapped. It tells how far the current or last run got, and like ``STATE``
+it is a copy of core state, taken in the same status word as ``STATUS``, so
+that a read of it is as old as a read of ``STATUS`` and both fields belong
+to the same instant:
+
+=====  ==================  =====================================================
+bits   name                meaning
+=====  ==================  =====================================================
+9:0    ``ATOMS``           atoms of the current or last run stored in the atom
+                           store, 0 to 512
+15:10                      zero
+25:16  ``RESULTS``         results of the current or last run whose beat 4 has
+                           been taken on ``result``, 0 to 512
+31:26                      zero
+=====  ==================  =====================================================
+
+An atom counts when its beat 1 is taken and the framing check of that beat
+passes. Counting stops at the run's first framing error, and beats discarded
+in ``DRAIN`` or as stale grid beats are never counted. Both fields clear when
+the core takes a run command (``STATE`` leaves ``IDLE``), so after a run
+command ``PROGRESS`` shows the last run's counts until the new run starts.
+They hold through the rest of the run, through ``DRAIN``, after an abort and
+in ``IDLE``. Like ``STATUS`` it is read-only, so a write to 0x00C changes
+nothing and is answered without ``apb_pslverr``.
+
+The framing check sees only the last flag, so a beat lost inside the atom
+stream is found at the run's last atom. ``ATOMS`` then tells how many atoms
+were stored before the error was detected, not where the beat was lost.
+
+A core reset clears both counters. An APB reset alone clears only the APB
+side's copy: ``PROGRESS`` reads zero until the first status word after the
+reset arrives, and then the core's counts, while a run that goes on keeps
+counting. The cycle counts are in the specification (Progress count).
 
 Ordering where requests meet
 ----------------------------

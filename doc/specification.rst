@@ -530,6 +530,95 @@ sender has left, the old atoms' last flag falls where the new count expects
 it, and they are taken as the new run. A first-beat flag or a run tag on
 ``atom_in`` would catch it.
 
+Progress count
+--------------
+
+From release 1.2 the block counts the atoms and results of each run for
+``PROGRESS`` (see :doc:`interface`). Release 1.1 has no such count.
+
+Counting. Atom input and result stream each hold one event register that
+toggles for each atom stored or result sent, on their own clock trees: the
+atom input's when beat 1 of an atom is stored, which needs the framing check
+of that beat to pass, and the result stream's when beat 4 of a result is
+taken on ``result``. Two 10-bit counters at the spine centre, beside the
+status sender, count the toggles one cycle later. Both counters clear when the
+sequencer takes a run command in ``IDLE``, and a core reset clears them and
+the event registers.
+
+In each step:
+
+=============  ===========================================================
+step           ``ATOMS`` and ``RESULTS``
+=============  ===========================================================
+``IDLE``       hold the last run's counts (zero after a core reset)
+``SPREAD``     ``ATOMS`` rises by one for each atom stored; ``RESULTS`` is 0
+``UNLOAD``,    both hold
+``WAIT``,
+``LOAD``
+``GATHER``     ``RESULTS`` rises by one for each result whose beat 4 is taken
+``CLEAR``      both hold
+``DRAIN``      both hold: beats taken and discarded are not counted
+=============  ===========================================================
+
+A run of ``n`` atoms that ends normally reads ``ATOMS`` = ``RESULTS`` =
+``n``. The counts of a run that fails:
+
+* A beat lost inside the atom stream, beat 0 or beat 1 of any atom, moves
+  the sender's last flag one beat early, onto beat 0 of atom ``n - 1``. The
+  error is detected there, and ``ATOMS`` reads ``n - 1``: it tells how many
+  atoms were stored before the error was detected, not where the beat was
+  lost. The framing check sees only the last flag, so no count can.
+* A last flag on beat 0 or beat 1 of atom ``j < n - 1`` stops the run at
+  that beat, which is not stored: ``ATOMS`` reads ``j``.
+* A last flag missing on beat 1 of atom ``n - 1`` is an error at that beat:
+  ``ATOMS`` reads ``n - 1``, and the beats up to the late flag are discarded
+  in ``DRAIN`` without counting.
+* A framing error on ``grid_in`` comes after ``SPREAD``: ``ATOMS`` reads
+  ``n`` and ``RESULTS`` 0.
+* An abort holds both counts from the cycle it takes effect. Results are
+  counted at the port, so ``RESULTS`` is exactly the results whose beat 4
+  the receiver took. An atom beat taken on ``atom_in`` in the cycle before
+  the abort takes effect in the core is discarded, so ``ATOMS`` is the
+  number of atoms whose beat 1 the sender saw taken, or one less. That cycle
+  follows the abort write by the command's synchroniser, so only an atom
+  whose beat 1 was taken after the write can be the one not counted.
+
+Status word. The core sends ``{RESULTS, ATOMS, request seen, flags,
+STATE}``, 30 bits, as one word on the status handshake: the core captures
+it when it toggles ``status_send`` and holds it until the APB side's
+acknowledgment returns, and the APB side copies the whole word when the
+synchronised toggle arrives. The two fields and ``STATUS`` therefore belong
+to the same core cycle, and a read of ``PROGRESS`` is as old as a read of
+``STATUS``. A word is copied at most three ``apb_clk`` edges after the core
+captured it, and the next one is captured within four ``clk`` cycles of the
+acknowledgment, so a read returns counts at most 80 ns old (eight
+``apb_clk`` periods) while neither side is in reset.
+
+Resets. The cycles below are rising edges of ``apb_clk``, counted from the
+edge after the reset pin changes (edge 1). A read is answered at the edge
+where the block registers ``apb_prdata`` and raises ``apb_pready``.
+
+* APB reset alone (``apb_rst_n``). The APB side's copy clears, the core's
+  counters do not. Edges 1 and 2 after ``apb_rst_n`` rises are the reset's
+  synchroniser, and the first read that the block can answer is answered at
+  edge 3: it returns zero in both fields. The status word that the core
+  sent while the APB side was in reset is copied at edge 3, so every read
+  answered at edge 4 or later returns the core's counts, and a run that goes
+  on keeps counting. That first word holds the counts of the time the reset
+  began, so it is as old as the reset. The words after it are current again
+  within the 80 ns above. This holds for the shortest APB reset (three
+  ``apb_clk`` periods), because the core sends that word within five ``clk``
+  cycles of the acknowledgment falling, and its toggle is synchronised by
+  edge 2.
+* Core reset alone (``rst_n``). The counters clear four ``clk`` cycles after
+  ``rst_n`` falls, and the APB side clears its copy once the synchronised
+  core reset state arrives. Every read answered at edge 5 after ``rst_n``
+  falls, or later, returns zero, until the next run counts; a read answered
+  before that may still return the old counts. Words sent after the core
+  reset carry counts of zero, and no word sent before it is copied after it.
+* Both resets together: both counters and the copy clear, and every read
+  answered after the resets end returns zero until the next run counts.
+
 Floorplan
 ---------
 
