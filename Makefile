@@ -330,14 +330,19 @@ clean:
 # Checks across the levels, on the netlists and parasitics of the whole signoff runs
 
 SIGNOFF_OUT := build/signoff
-TOP_FINAL := $(SIGNOFF_OUT)/pme_mesh/layout/final.v
+# TOP_SIGNOFF names the top's signoff run: pme_mesh, or pme_mesh_progress for
+# release 1.2's ECO
+TOP_SIGNOFF ?= pme_mesh
+TOP_RUN := $(SIGNOFF_OUT)/$(TOP_SIGNOFF)
+TOP_FINAL := $(TOP_RUN)/layout/final.v
 BLOCK_FINAL := $(SIGNOFF_OUT)/grid_engine/layout/final.v
+STA_OUT := build/sta$(if $(filter-out pme_mesh,$(TOP_SIGNOFF)),/$(TOP_SIGNOFF))
 
 .PHONY: flat-timing edge-agreement power-windows ir-sum
 
 flat-timing:
-	scripts/flat_timing.sh --top $(TOP_FINAL) --block $(BLOCK_FINAL) \
-	  --top-spef '$(SIGNOFF_OUT)/pme_mesh/parasitics/{corner}.spef' \
+	scripts/flat_timing.sh --top $(TOP_FINAL) --block $(BLOCK_FINAL) --out $(STA_OUT)/flat \
+	  --top-spef '$(TOP_RUN)/parasitics/{corner}.spef' \
 	  --block-spef '$(SIGNOFF_OUT)/grid_engine/parasitics/{corner}.spef'
 
 # The top's own timing against flat timing across the engines' edge: setup at
@@ -352,11 +357,11 @@ edge-agreement:
 	  --early 'build/grid_engine/grid_engine_{corner}_early.lib' --limit $(EDGE_LIMIT_PS)
 
 power-windows:
-	scripts/power_windows.sh --top $(TOP_FINAL) --block $(BLOCK_FINAL) \
-	  --top-spef $(SIGNOFF_OUT)/pme_mesh/parasitics/TT.spef --block-spef $(SIGNOFF_OUT)/grid_engine/parasitics/TT.spef
+	scripts/power_windows.sh --top $(TOP_FINAL) --block $(BLOCK_FINAL) --out $(STA_OUT)/power \
+	  --top-spef $(TOP_RUN)/parasitics/TT.spef --block-spef $(SIGNOFF_OUT)/grid_engine/parasitics/TT.spef
 
 ir-sum:
-	python3 scripts/ir_sum.py --grid-engine $(SIGNOFF_OUT)/grid_engine --top $(SIGNOFF_OUT)/pme_mesh
+	python3 scripts/ir_sum.py --grid-engine $(SIGNOFF_OUT)/grid_engine --top $(TOP_RUN)
 
 # Hand-off of both levels, after make signoff
 #
@@ -404,3 +409,6 @@ signoff:
 
 ci:
 	scripts/ci.sh
+
+# Release 1.2's ECO on release 1.1's top
+include eco/progress.mk

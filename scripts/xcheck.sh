@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Four-state reset check of pme_mesh with Icarus Verilog: scripts/xcheck.sh [--inject]
+# Four-state reset check of pme_mesh with Icarus Verilog:
+# scripts/xcheck.sh [--design FILE --out DIR] [--inject]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,18 +10,23 @@ fail() {
 }
 
 inject=0
-case "${1:-}" in
-  "") ;;
-  --inject) inject=1 ;;
-  *) echo "usage: scripts/xcheck.sh [--inject]" >&2; exit 2 ;;
-esac
+design=design.json
+out=build/xcheck
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --inject) inject=1; shift ;;
+    --design) design=$2; shift 2 ;;
+    --out) out=$2; shift 2 ;;
+    *) echo "usage: scripts/xcheck.sh [--design FILE --out DIR] [--inject]" >&2; exit 2 ;;
+  esac
+done
+[ -f "$design" ] || fail "no design file $design"
 
 for tool in iverilog vvp yosys python3 timeout; do
   command -v "$tool" > /dev/null || fail "missing tool: $tool"
 done
 yosys -q -p "help read_slang" > /dev/null 2>&1 || fail "yosys has no read_slang"
 
-out=build/xcheck
 mkdir -p "$out"
 start=$SECONDS
 
@@ -60,8 +66,8 @@ models=("$out/fakeram7_256x256.v" "$out/ICGx2_ASAP7_75t_R.v" sim/fakeregfile_128
 
 # Design sources
 
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-[ "${#sources[@]}" -gt 0 ] || fail "no files in design.json"
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+[ "${#sources[@]}" -gt 0 ] || fail "no files in $design"
 
 # Broken copy: the output stage loses the reset of its valid flags, which
 # must leave result_valid at X while result_ready is low.
@@ -72,8 +78,9 @@ if [ "$inject" = 1 ]; then
     mkdir -p "$copy/$(dirname "$file")"
     cp "$file" "$copy/$file"
   done
-  sed -i 's/if (rst || flush) begin/if (flush) begin/' "$copy/rtl/top/output_stage.sv"
-  changed=$(diff rtl/top/output_stage.sv "$copy/rtl/top/output_stage.sv" | grep -c '^>' || true)
+  stage=$(printf '%s\n' "${sources[@]}" | grep 'rtl/top/output_stage.sv$') || fail "no output_stage.sv in $design"
+  sed -i 's/if (rst || flush) begin/if (flush) begin/' "$copy/$stage"
+  changed=$(diff "$stage" "$copy/$stage" | grep -c '^>' || true)
   [ "$changed" = 1 ] || fail "inject edit of output_stage.sv did not apply"
   echo "xcheck: injected: output_stage valid flags without reset"
   sources=("${sources[@]/#/$copy/}")

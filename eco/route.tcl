@@ -1,0 +1,127 @@
+# ECO route: the wires of every net whose pins changed destroyed, incremental
+# global route, detailed route. Where the router stops with DRT-1231 on a
+# pin, the wires of that cell's nets go too and it runs again.
+source $::env(ECO_DIR)/common.tcl
+
+set stage $::env(ECO_ROUTE_FROM)
+read_db $::env(ECO_OUT)/$stage.odb
+set block [ord::get_db_block]
+global_connect
+
+# Nets on new cells, and nets that lost a pin to the ECO. After a repair of
+# the routed ECO only the repair's own cells count (ECO_ADDED_BEFORE lists
+# the cells that were routed already).
+set routed_before [dict create]
+if {[info exists ::env(ECO_ADDED_BEFORE)]} {
+  foreach name [read_lines $::env(ECO_ADDED_BEFORE)] {
+    dict set routed_before $name 1
+  }
+}
+set names {}
+foreach inst [eco_insts] {
+  if {[dict exists $routed_before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend names [$net getName]
+    }
+  }
+}
+foreach list $::env(ECO_TOUCHED) {
+  if {[file exists $list]} {
+    lappend names {*}[read_lines $list]
+  }
+}
+set names [lsort -unique $names]
+
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
+
+# The incremental router takes the nets that change while it listens, so
+# each net's pins are taken off and put back once it has started.
+proc reroute {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set pins [$net getITerms]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+}
+
+if {[llength $names] == 0} {
+  puts "eco: no net to reroute"
+  write_lines $::env(ECO_OUT)/reports/$::env(ECO_ROUTE_TO)_rerouted.txt {}
+  write_db $::env(ECO_OUT)/$::env(ECO_ROUTE_TO).odb
+  exit
+}
+
+global_route -start_incremental
+set count 0
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  reroute $net
+  incr count
+}
+global_route -end_incremental -congestion_report_file $::env(ECO_OUT)/reports/eco_congestion.rpt
+puts "eco: $count nets rerouted of [llength [$block getNets]]"
+
+proc drc_count {log} {
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+  if {![llength $counts]} {
+    return -1
+  }
+  return [lindex $counts end]
+}
+
+set attempts 0
+while 1 {
+  incr attempts
+  set log $::env(ECO_OUT)/logs/eco_detailed_route_$attempts.log
+  set failed [catch {
+    tee -file $log [list detailed_route -save_guide_updates \
+      -output_drc $::env(ECO_OUT)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  } message]
+  set markers [drc_count $log]
+  if {!$failed} {
+    break
+  }
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  if {$attempts >= 3 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> pin_inst pin]} {
+    error "eco: the route stopped: $message ($markers markers at its last count)"
+  }
+  set inst [$block findInst $pin_inst]
+  if {$inst eq "NULL"} {
+    error "eco: DRT-1231 names $pin_inst, which is not in the database"
+  }
+  puts "eco: DRT-1231 on $pin_inst/$pin, its nets rerouted"
+  global_route -start_incremental
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      reroute $net
+      lappend names [$net getName]
+    }
+  }
+  global_route -end_incremental
+}
+if {$markers != 0} {
+  error "eco: the route ended with $markers markers"
+}
+write_lines $::env(ECO_OUT)/reports/$::env(ECO_ROUTE_TO)_rerouted.txt [lsort -unique $names]
+write_db $::env(ECO_OUT)/$::env(ECO_ROUTE_TO).odb
