@@ -183,8 +183,10 @@ progress-clock-figures: $(PROGRESS)/final.odb
 	if [ $$failed != 0 ]; then tail -n 3 $(PROGRESS)/logs/clock_*.log; exit 1; fi
 	python3 eco/clock_figures.py --folder $(PROGRESS)/reports | tee $(PROGRESS)/reports/eco_clock_figures.txt
 
-$(PROGRESS)/final.png: $(PROGRESS)/final.odb flow/picture.py
-	klayout -zz -r flow/picture.py -rd layout=$(PROGRESS)/final.def -rd "lefs=$(PICTURE_LEFS)" \
-	  -rd out=$@ > $(PROGRESS)/logs/picture_final.log 2>&1
+$(PROGRESS)/final.png: $(PROGRESS)/final.odb eco/picture.py eco/marks.py
+	python3 eco/marks.py $(PROGRESS)/final.def $(PROGRESS)/reports/eco_repair_routed_added.txt \
+	  > $(PROGRESS)/reports/eco_marks.txt
+	klayout -zz -r eco/picture.py -rd layout=$(PROGRESS)/final.def -rd "lefs=$(PICTURE_LEFS)" \
+	  -rd marks=$(PROGRESS)/reports/eco_marks.txt -rd out=$@ > $(PROGRESS)/logs/picture_final.log 2>&1
 
 endif
