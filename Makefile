@@ -375,26 +375,33 @@ HANDOFF := build/handoff
 HANDOFF_BLOCK_VIEWS := build/grid_engine/grid_engine.lef \
   $(foreach corner,$(MODEL_CORNERS),$(foreach view,_late _early,build/grid_engine/grid_engine_$(corner)$(view).lib) \
     build/grid_engine/grid_engine_$(corner).lib)
+# Release 1.2 hands off the ECO'd top (pme_mesh_progress) with release 1.1's
+# partition; HANDOFF_TOP_RUN=pme_mesh hands off release 1.1's top.
+HANDOFF_TOP_RUN ?= pme_mesh_progress
+HANDOFF_TOP_OUT := build/$(HANDOFF_TOP_RUN)
+HANDOFF_ARGS := --out $(HANDOFF) --signoff $(SIGNOFF_OUT) --top-run $(HANDOFF_TOP_RUN)
 
 .PHONY: handoff handoff-check handoff-level offlist power-figures
 
 handoff: handoff-check offlist power-figures
-	$(MAKE) abstract LEVEL=pme_mesh ABSTRACT_FROM=final $(addprefix -o ,$(HANDOFF_BLOCK_VIEWS))
+	$(MAKE) abstract LEVEL=pme_mesh OUT=$(HANDOFF_TOP_OUT) ABSTRACT_FROM=final $(addprefix -o ,$(HANDOFF_BLOCK_VIEWS)) \
+	  -o $(HANDOFF_TOP_OUT)/final.odb
 	$(MAKE) handoff-level LEVEL=grid_engine
-	$(MAKE) handoff-level LEVEL=pme_mesh
+	$(MAKE) handoff-level LEVEL=pme_mesh OUT=$(HANDOFF_TOP_OUT)
 
 handoff-check:
-	scripts/handoff.sh check --out $(HANDOFF) --signoff $(SIGNOFF_OUT)
+	scripts/handoff.sh check $(HANDOFF_ARGS)
 
 handoff-level:
-	scripts/handoff.sh level $(LEVEL) --from $(OUT) --out $(HANDOFF) --signoff $(SIGNOFF_OUT)
+	scripts/handoff.sh level $(LEVEL) --from $(OUT) $(HANDOFF_ARGS)
 
 offlist:
-	scripts/handoff.sh offlist --out $(HANDOFF)
+	scripts/handoff.sh offlist $(HANDOFF_ARGS)
 
 power-figures:
-	scripts/power_windows.sh --top $(TOP_FINAL) --block $(BLOCK_FINAL) \
-	  --top-spef $(SIGNOFF_OUT)/pme_mesh/parasitics/TT.spef --block-spef $(SIGNOFF_OUT)/grid_engine/parasitics/TT.spef \
+	scripts/power_windows.sh --top $(SIGNOFF_OUT)/$(HANDOFF_TOP_RUN)/layout/final.v --block $(BLOCK_FINAL) \
+	  --top-spef $(SIGNOFF_OUT)/$(HANDOFF_TOP_RUN)/parasitics/TT.spef \
+	  --block-spef $(SIGNOFF_OUT)/grid_engine/parasitics/TT.spef \
 	  --out $(HANDOFF)/power --figures $(HANDOFF)/power.txt
 
 # Project checks

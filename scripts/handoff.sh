@@ -7,6 +7,9 @@
 #
 # A level's views are taken from the flow's folder (--from, default build/LEVEL)
 # and from signoff's run of that level (--signoff, default build/signoff).
+# --top-run names the top's signoff run and build folder where they are not
+# pme_mesh's own: pme_mesh_progress for release 1.2's ECO, whose placement and
+# clock tree are release 1.1's.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -19,6 +22,7 @@ VIEW_CORNERS="SS TT FF"
 usage() {
   sed -n '2,9p' "$0" | sed 's/^# \{0,1\}//'
   echo "options: [--out DIR, default build/handoff] [--signoff DIR, default build/signoff] [--from DIR]"
+  echo "         [--top-run NAME, default pme_mesh]"
   exit 2
 }
 
@@ -40,8 +44,10 @@ fi
 out=build/handoff
 signoff=build/signoff
 from=""
+top_run=$TOP
 while [ $# -gt 0 ]; do
   case "$1" in
+    --top-run) top_run=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --signoff) signoff=$2; shift 2 ;;
     --from) from=$2; shift 2 ;;
@@ -49,6 +55,11 @@ while [ $# -gt 0 ]; do
     *) echo "ERROR: unknown argument $1"; usage ;;
   esac
 done
+
+# Signoff run and build folder of a level
+run_of() {
+  if [ "$1" = "$TOP" ]; then echo "$top_run"; else echo "$1"; fi
+}
 
 sha() {
   sha256sum "$1" | cut -c1-64
@@ -78,21 +89,23 @@ signoff_verdict() {
 
 check_signoff() {
   local name=$1 folder=$2
-  local report=$signoff/$name/report.json
-  [ -r "$report" ] || fail "no signoff run of $name in $signoff/$name: run make signoff first"
+  local run
+  run=$(run_of "$name")
+  local report=$signoff/$run/report.json
+  [ -r "$report" ] || fail "no signoff run of $name in $signoff/$run: run make signoff first"
   for file in final.odb final.gds; do
     [ -r "$folder/$file" ] || fail "cannot read $folder/$file"
     local recorded current
-    recorded=$(signoff_input "$name" "build/$name/$file")
-    [ -n "$recorded" ] || fail "$report records no build/$name/$file"
+    recorded=$(signoff_input "$run" "$folder/$file")
+    [ -n "$recorded" ] || fail "$report records no $folder/$file"
     current=$(sha "$folder/$file")
-    [ "$recorded" = "$current" ] || fail "signoff's run of $name judged another $file than $folder/$file: run make signoff again"
+    [ "$recorded" = "$current" ] || fail "signoff's run $run judged another $file than $folder/$file: run make signoff again"
   done
   for corner in $VIEW_CORNERS; do
-    [ -r "$signoff/$name/parasitics/$corner.spef" ] \
-      || fail "signoff's extraction of $name left no $signoff/$name/parasitics/$corner.spef: run make signoff first"
+    [ -r "$signoff/$run/parasitics/$corner.spef" ] \
+      || fail "signoff's extraction of $name left no $signoff/$run/parasitics/$corner.spef: run make signoff first"
   done
-  echo "$name: signoff run $signoff/$name on this database and GDS, verdict $(signoff_verdict "$name")"
+  echo "$name: signoff run $signoff/$run on this database and GDS, verdict $(signoff_verdict "$run")"
 }
 
 # Abstract and timing models of a level, written from its final database
@@ -128,7 +141,7 @@ check_closure() {
   local view current corner
   for view in $BLOCK.lef ${BLOCK}_SS.lib ${BLOCK}_TT.lib ${BLOCK}_FF.lib; do
     current=$(sha "$folder/$view")
-    [ "$(signoff_input $TOP "build/$BLOCK/$view")" = "$current" ] \
+    [ "$(signoff_input "$top_run" "build/$BLOCK/$view")" = "$current" ] \
       || fail "the top was signed off with another $view than $folder/$view"
   done
   grep -q "^$(sha "$folder/$BLOCK.lef")  build/$BLOCK/$BLOCK.lef$" build/$TOP/floorplan.hash \
@@ -149,13 +162,14 @@ check_closure() {
 
 offlist() {
   mkdir -p "$out"
-  python3 - "$out/offlist.txt" $LEVELS <<'EOF'
+  python3 - "$out/offlist.txt" "$TOP" "$top_run" $LEVELS <<'EOF'
 import re
 import sys
 from pathlib import Path
 
 table_path = Path(sys.argv[1])
-levels = sys.argv[2:]
+top, top_run = sys.argv[2], sys.argv[3]
+levels = sys.argv[4:]
 stages = [("synth", "synth.v"), ("placed", "placed.v"), ("cts", "cts.v"), ("final", "final.v"), ("final_gds", "final.gds")]
 netlist_line = re.compile(r"^(\S+): (\d+) instances, (\d+) off the list$")
 gds_line = re.compile(r"^(\S+): top cell \S+, (\d+) standard cells, \d+ vias, (\d+) off the list$")
@@ -165,8 +179,10 @@ rows = []
 problems = []
 for level in levels:
     for stage, name in stages:
-        report = Path(f"build/{level}/reports/{stage}_cells.txt")
-        layout = Path(f"build/{level}/{name}")
+        # An ECO of the top keeps the base top's placement and tree
+        folder = level if level != top or stage in ("placed", "cts") else top_run
+        report = Path(f"build/{folder}/reports/{stage}_cells.txt")
+        layout = Path(f"build/{folder}/{name}")
         if not report.exists():
             problems.append(f"{report} is missing")
             rows.append((level, stage, str(layout), "-", "missing"))
@@ -236,6 +252,8 @@ level_views() {
 
   check_signoff "$name" "$folder"
   check_abstract "$name" "$folder"
+  local run
+  run=$(run_of "$name")
   [ "$name" = "$BLOCK" ] && check_closure "$folder"
   local block
   for block in $HARD_BLOCKS; do
@@ -257,13 +275,13 @@ level_views() {
     cp "$folder/$view" "$dest/$view"
   done
   for corner in $VIEW_CORNERS; do
-    cp "$signoff/$name/parasitics/$corner.spef" "$dest/${name}_$corner.spef"
+    cp "$signoff/$run/parasitics/$corner.spef" "$dest/${name}_$corner.spef"
   done
 
   # Modes as signoff's configuration names them
 
   local modes
-  modes=$(python3 - "signoff/$name.toml" <<'EOF'
+  modes=$(python3 - "signoff/$run.toml" <<'EOF'
 import sys
 import tomllib
 
@@ -276,7 +294,7 @@ for mode in modes:
         raise SystemExit(f"mode {mode['name']} sets vars, which the hand-off does not pass to its SDC")
     print(mode["name"] + "\t" + " ".join(mode["sdc"]))
 EOF
-) || fail "cannot read the modes of signoff/$name.toml"
+) || fail "cannot read the modes of signoff/$run.toml"
 
   cat > "$work/views.tcl" <<'EOF'
 # Netlist and one mode's flat constraints, from the final database
@@ -312,7 +330,7 @@ EOF
   while IFS=$'\t' read -r mode_name mode_sdc; do
     echo "$name: mode $mode_name from $mode_sdc"
     CORNERS="$VIEW_CORNERS" SIGNOFF_MODE=$mode_name OUT=$folder HANDOFF_DB=$folder/final.odb \
-      HANDOFF_SPEF="$signoff/$name/parasitics/@.spef" HANDOFF_SDC="$mode_sdc" \
+      HANDOFF_SPEF="$signoff/$run/parasitics/@.spef" HANDOFF_SDC="$mode_sdc" \
       HANDOFF_SDC_OUT=$dest/${name}_$mode_name.sdc HANDOFF_NETLIST=$netlist \
       timeout 3600 openroad -no_splash -threads "$THREADS" -exit "$work/views.tcl" > "$work/views_$mode_name.log" 2>&1 \
       || { tail -n 20 "$work/views_$mode_name.log"; fail "the session of mode $mode_name stopped, see $work/views_$mode_name.log"; }
@@ -373,14 +391,14 @@ EOF
     echo "$name hand-off"
     echo
     echo "database  $folder/final.odb ($(sha "$folder/final.odb"))"
-    echo "signoff   $signoff/$name, verdict $(signoff_verdict "$name")"
+    echo "signoff   $signoff/$run, verdict $(signoff_verdict "$run")"
     if [ "$name" = "$BLOCK" ]; then
       echo "models    copied from $folder, the ones $TOP was built and signed off with"
     else
       echo "models    written from the final database by make abstract LEVEL=$name, one corner a session"
     fi
     echo "SPEF      signoff's extraction, one file a corner"
-    echo "SDC       one flat file a mode, written from signoff/$name.toml's constraint files"
+    echo "SDC       one flat file a mode, written from signoff/$run.toml's constraint files"
     echo
     printf '%s' "$record"
     echo
@@ -392,14 +410,14 @@ EOF
 case "$command" in
   check)
     for name in $LEVELS; do
-      check_signoff "$name" "build/$name"
+      check_signoff "$name" "build/$(run_of "$name")"
     done
     check_abstract "$BLOCK" "build/$BLOCK"
     check_closure "build/$BLOCK"
     echo "HANDOFF CHECK PASS"
     ;;
   level)
-    level_views "$level" "${from:-build/$level}"
+    level_views "$level" "${from:-build/$(run_of "$level")}"
     ;;
   offlist)
     offlist
