@@ -36,6 +36,12 @@ ECO_PLACED_HOLD_MARGIN := 10
 ECO_ROUTED_HOLD_MARGIN := 5
 export ECO_CLOCK_TREES ECO_LEAF_ADDED ECO_SCAN_MASTER ECO_HOLD_BUFFER ECO_SETUP_MARGIN
 
+# Cells whose pins the first detailed route of pme_mesh_progress-1 left
+# without an access point (DRT-1231), though the ECO did not touch them
+ECO_ROUTE_BLOCKED := u_frame_transform.coefficient\[1834\]$$_DFFE_PP_ u_sequencer.timer\[5\]$$_SDFF_PP0_ \
+  gin_data\[111\]$$_DFFE_PP_
+export ECO_ROUTE_BLOCKED
+
 ECO_SCRIPTS := eco/common.tcl $(COMMON)
 ECO_ENV = ECO_DIR=eco ECO_OUT=$(PROGRESS) OUT=$(PROGRESS)
 
@@ -121,7 +127,7 @@ $(PROGRESS)/eco_repair.odb: $(PROGRESS)/repair.hash
 	  $(OPENROAD) eco/repair.tcl > $(PROGRESS)/logs/eco_repair.log
 
 $(PROGRESS)/route.hash: $(PROGRESS)/eco_repair.odb eco/route.tcl $(ECO_SCRIPTS) FORCE
-	$(call hash_inputs,$(ROUTE_VARS))
+	$(call hash_inputs,$(ROUTE_VARS) ECO_ROUTE_BLOCKED)
 
 $(PROGRESS)/eco_route.odb: $(PROGRESS)/route.hash
 	$(ECO_ENV) ECO_ADDED=$(PROGRESS)/reports/eco_repair_added.txt \
@@ -147,7 +153,7 @@ $(PROGRESS)/route_repaired.hash: $(PROGRESS)/eco_repair_routed.odb eco/route.tcl
 $(PROGRESS)/eco_final_route.odb: $(PROGRESS)/route_repaired.hash
 	$(ECO_ENV) ECO_ADDED=$(PROGRESS)/reports/eco_repair_routed_added.txt \
 	  ECO_ADDED_BEFORE=$(PROGRESS)/reports/eco_repair_added.txt ECO_TOUCHED= \
-	  ECO_ROUTE_FROM=eco_repair_routed ECO_ROUTE_TO=eco_final_route \
+	  ECO_ROUTE_FROM=eco_repair_routed ECO_ROUTE_TO=eco_final_route ECO_ROUTE_BLOCKED= \
 	  $(OPENROAD_ROUTE) eco/route.tcl > $(PROGRESS)/logs/eco_final_route.log
 
 # Final database, netlist, DEF and SPEF, and the GDS

@@ -34,6 +34,22 @@ foreach list $::env(ECO_TOUCHED) {
     lappend names {*}[read_lines $list]
   }
 }
+# Cells whose pins lost their access point in an earlier run of this route
+# (ECO_ROUTE_BLOCKED) have their nets rerouted from the start.
+if {[info exists ::env(ECO_ROUTE_BLOCKED)]} {
+  foreach name [regexp -all -inline {\S+} $::env(ECO_ROUTE_BLOCKED)] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: ECO_ROUTE_BLOCKED names $name, which is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend names [$net getName]
+      }
+    }
+  }
+}
 set names [lsort -unique $names]
 
 set top_layer $::env(TOP_ROUTING_LAYER)
@@ -87,13 +103,17 @@ proc drc_count {log} {
   return [lindex $counts end]
 }
 
+# Each stop with DRT-1231 names pins without an access point, on cells that
+# the ECO may not have touched. Their cells' nets are rerouted too, together
+# with those of every stop before, and the route runs again.
 set attempts 0
+set blocked {}
 while 1 {
   incr attempts
-  set log $::env(ECO_OUT)/logs/eco_detailed_route_$attempts.log
+  set log $::env(ECO_OUT)/logs/$::env(ECO_ROUTE_TO)_detailed_$attempts.log
   set failed [catch {
     tee -file $log [list detailed_route -save_guide_updates \
-      -output_drc $::env(ECO_OUT)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+      -output_drc $::env(ECO_OUT)/reports/$::env(ECO_ROUTE_TO)_drc.rpt -droute_end_iter 64 -verbose 1]
   } message]
   set markers [drc_count $log]
   if {!$failed} {
@@ -102,24 +122,32 @@ while 1 {
   set handle [open $log]
   set text [read $handle]
   close $handle
-  if {$attempts >= 3 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> pin_inst pin]} {
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text]
+  if {$attempts >= 4 || [llength $found] == 0} {
     error "eco: the route stopped: $message ($markers markers at its last count)"
   }
-  set inst [$block findInst $pin_inst]
-  if {$inst eq "NULL"} {
-    error "eco: DRT-1231 names $pin_inst, which is not in the database"
+  foreach {match pin_inst} $found {
+    lappend blocked $pin_inst
   }
-  puts "eco: DRT-1231 on $pin_inst/$pin, its nets rerouted"
+  set blocked [lsort -unique $blocked]
+  puts "eco: DRT-1231 on [llength $found] pins, the nets of [llength $blocked] cells rerouted"
   global_route -start_incremental
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      reroute $net
-      lappend names [$net getName]
+  foreach pin_inst $blocked {
+    set inst [$block findInst $pin_inst]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $pin_inst, which is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        reroute $net
+        lappend names [$net getName]
+      }
     }
   }
   global_route -end_incremental
 }
+write_lines $::env(ECO_OUT)/reports/$::env(ECO_ROUTE_TO)_blocked.txt $blocked
 if {$markers != 0} {
   error "eco: the route ended with $markers markers"
 }
