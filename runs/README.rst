@@ -61,6 +61,8 @@ the partition's first outline, from before the resize.
 timing across the engines' edge, ``pme_mesh-model-1.rst`` the top's own
 timing model, and ``handoff-*.rst`` the hand-off runs
 (``make handoff``).
+``pme_mesh_progress-*.rst`` are the runs of release 1.2's ECO on release
+1.1's routed top (``make progress``).
 ``flow-settings.rst`` is not a run. It gives the runs behind the values in
 the flow's settings files and the findings behind the stage scripts'
 comments.
