@@ -1,6 +1,5 @@
 # ECO route: the wires of every net whose pins changed destroyed, incremental
-# global route, detailed route. Where the router stops with DRT-1231 on a
-# pin, the wires of that cell's nets go too and it runs again.
+# global route, detailed route
 source $::env(ECO_DIR)/common.tcl
 
 set stage $::env(ECO_ROUTE_FROM)
@@ -103,53 +102,32 @@ proc drc_count {log} {
   return [lindex $counts end]
 }
 
-# Each stop with DRT-1231 names pins without an access point, on cells that
-# the ECO may not have touched. Their cells' nets are rerouted too, together
-# with those of every stop before, and the route runs again.
-set attempts 0
-set blocked {}
-while 1 {
-  incr attempts
-  set log $::env(ECO_OUT)/logs/$::env(ECO_ROUTE_TO)_detailed_$attempts.log
-  set failed [catch {
-    tee -file $log [list detailed_route -save_guide_updates \
-      -output_drc $::env(ECO_OUT)/reports/$::env(ECO_ROUTE_TO)_drc.rpt -droute_end_iter 64 -verbose 1]
-  } message]
-  set markers [drc_count $log]
-  if {!$failed} {
-    break
-  }
+# A stop with DRT-1231 names pins without an access point, on cells that
+# the ECO may not have touched. In pme_mesh_progress-1 a second route in the
+# same session, after such a stop, began at 29,101 markers against 2,895 and
+# stalled at 464, so the stage stops instead and lists the cells for
+# ECO_ROUTE_BLOCKED.
+set log $::env(ECO_OUT)/logs/$::env(ECO_ROUTE_TO)_detailed.log
+set failed [catch {
+  tee -file $log [list detailed_route -save_guide_updates \
+    -output_drc $::env(ECO_OUT)/reports/$::env(ECO_ROUTE_TO)_drc.rpt -droute_end_iter 64 -verbose 1]
+} message]
+set markers [drc_count $log]
+if {$failed} {
   set handle [open $log]
   set text [read $handle]
   close $handle
-  set found [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text]
-  if {$attempts >= 4 || [llength $found] == 0} {
-    error "eco: the route stopped: $message ($markers markers at its last count)"
-  }
-  foreach {match pin_inst} $found {
+  set blocked {}
+  foreach {match pin_inst} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text] {
     lappend blocked $pin_inst
   }
-  set blocked [lsort -unique $blocked]
-  puts "eco: DRT-1231 on [llength $found] pins, the nets of [llength $blocked] cells rerouted"
-  global_route -start_incremental
-  foreach pin_inst $blocked {
-    set inst [$block findInst $pin_inst]
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 names $pin_inst, which is not in the database"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        reroute $net
-        lappend names [$net getName]
-      }
-    }
-  }
-  global_route -end_incremental
+  write_lines $::env(ECO_OUT)/reports/$::env(ECO_ROUTE_TO)_blocked.txt [lsort -unique $blocked]
+  error "eco: the route stopped: $message ($markers markers at its last count); cells with blocked pins:\
+    [lsort -unique $blocked]"
 }
-write_lines $::env(ECO_OUT)/reports/$::env(ECO_ROUTE_TO)_blocked.txt $blocked
 if {$markers != 0} {
-  error "eco: the route ended with $markers markers"
+  write_db $::env(ECO_OUT)/$::env(ECO_ROUTE_TO)_markers.odb
+  error "eco: the route ended with $markers markers (database kept as $::env(ECO_ROUTE_TO)_markers.odb)"
 }
 write_lines $::env(ECO_OUT)/reports/$::env(ECO_ROUTE_TO)_rerouted.txt [lsort -unique $names]
 write_db $::env(ECO_OUT)/$::env(ECO_ROUTE_TO).odb

@@ -71,5 +71,42 @@ started again with the three cells' nets rerouted from the start
 (``ECO_ROUTE_BLOCKED``). Its passes went 2,895 and 526 markers, and the
 second pass stopped again with DRT-1231, on
 ``u_frame_transform.u_former.entry_sum[2]/SE``. The retry rerouted that
-cell's nets and began a new route, whose passes went 29,101 and about 5,000
-markers.
+cell's nets and began a new route in the same session. It started far
+worse than the first (29,101 markers after its first pass against 2,895),
+fell to 464 by the fifth pass and stayed there to the 64th:
+
+.. code-block:: none
+
+   Number of violations = 29101, 3768, 2333, 509, 468, ... 467, ... 464
+   eco: the route ended with 464 markers
+
+=========================  =======
+marker                     count
+=========================  =======
+metal spacing              245
+short                      177
+cut spacing (LEF58 table)  34
+recheck                    7
+cut short                  1
+=========================  =======
+
+About 150 of them are clock nets against the supply rails on M1 and M2,
+on root and gate nets of local trees (``clknet_0_*``, ``stream_clk_e1``,
+``transform_clk_e1_3``) that the ECO did not touch, and about 30 are
+shorts at new cells. The stage wrote no database. Three of the four cells
+with a blocked pin stand within about 4 um of a new cell; the fourth
+(``gin_data[111]``) does not stand near one of the logic stage's cells.
+
+What changed for the next run: a stop on DRT-1231 now ends the stage and
+lists the cells (``eco_route_blocked.txt``) instead of routing again in the
+same session, whose start from a damaged state is the likely cause of the
+stall, and ``ECO_ROUTE_BLOCKED`` names all four cells. That run started at
+01:30 on the same placed and repaired database; its result is not part of
+this record.
+
+Not run
+-------
+
+The repair and route on the ECO's own parasitics, the final database and
+GDS, the ECO's whole signoff run, the own checks on its top and the
+hand-off. The goals that need them are open.
