@@ -539,9 +539,11 @@ From release 1.2 the block counts the atoms and results of each run for
 Counting. Atom input and result stream each hold one event register that
 toggles for each atom stored or result sent, on their own clock trees: the
 atom input's when beat 1 of an atom is stored, which needs the framing check
-of that beat to pass, and the result stream's when beat 4 of a result is
-taken on ``result``. Two 10-bit counters at the spine centre, beside the
-status sender, count the toggles one cycle later. Both counters clear when the
+of that beat to pass, and the result stream's one cycle after beat 4 of a
+result is taken on ``result`` (from the register that releases the result's
+slot, so that the unregistered ``result_ready`` gets no new load). Two
+10-bit counters at the spine centre, beside the status sender, count the
+toggles one cycle later. Both counters clear when the
 sequencer takes a run command in ``IDLE``, and a core reset clears them and
 the event registers.
 

@@ -47,7 +47,9 @@ proc buffer_tree {net} {
           continue
         }
         set owner [$iterm getInst]
-        if {[regexp {^(BUF|HB)} [[$owner getMaster] getName]] && ![string match progress_eco_* [$owner getName]]} {
+        # Hold buffers are left out: they are weak and sit on short paths.
+        if {[regexp {^(BUF|HB)} [[$owner getMaster] getName]] && ![string match progress_eco_* [$owner getName]]
+            && ![string match hold* [$owner getName]]} {
           set output [[$owner findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend nets $output

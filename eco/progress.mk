@@ -67,8 +67,10 @@ $(PROGRESS_SRC)/design.json: $(PROGRESS)/src.hash
 
 # Synthesis of the copy, with the release's script and settings
 
-$(PROGRESS)/synth.hash: $(PROGRESS_SRC)/design.json flow/synth.tcl flow/abc.script flow/libs.tcl \
-    $(CELLS)/dont_use_cells.txt FORCE
+# The copy's content follows from src.hash (the release's files and the
+# patches), so that hash stands for the sources here.
+$(PROGRESS)/synth.hash: $(PROGRESS_SRC)/design.json $(PROGRESS)/src.hash flow/synth.tcl flow/abc.script \
+    flow/libs.tcl $(CELLS)/dont_use_cells.txt FORCE
 	$(call hash_inputs,$(SYNTH_VARS) PROGRESS_SOURCES)
 
 $(PROGRESS)/synth.v: $(PROGRESS)/synth.hash

@@ -213,16 +213,18 @@
  );
  
    localparam int ENTRIES = 4;
-@@ -107,4 +109,14 @@
+@@ -107,4 +109,16 @@
      end
    end
  
-+  // Progress event: toggles when a result's fifth beat is taken on the
-+  // port. The centre counts the toggles (command_crossing).
++  // Progress event: toggles a cycle after a result's fifth beat is taken on
++  // the port. It follows slot_release, so that the unregistered
++  // result_ready gets no new load. The centre counts the toggles
++  // (command_crossing).
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      result_event <= 1'b0;
-+    end else if (stage_valid && result_ready && stage_data[129]) begin
++    end else if (slot_release) begin
 +      result_event <= !result_event;
 +    end
 +  end

@@ -97,16 +97,73 @@ shorts at new cells. The stage wrote no database. Three of the four cells
 with a blocked pin stand within about 4 um of a new cell; the fourth
 (``gin_data[111]``) does not stand near one of the logic stage's cells.
 
-What changed for the next run: a stop on DRT-1231 now ends the stage and
+What changed for the next route: a stop on DRT-1231 now ends the stage and
 lists the cells (``eco_route_blocked.txt``) instead of routing again in the
 same session, whose start from a damaged state is the likely cause of the
-stall, and ``ECO_ROUTE_BLOCKED`` names all four cells. That run started at
-01:30 on the same placed and repaired database; its result is not part of
-this record.
+stall, and ``ECO_ROUTE_BLOCKED`` names all four cells (commit e8b35f2).
+
+Third route
+-----------
+
+On e8b35f2, from the same repaired database, 1,157 nets rerouted. It met
+no DRT-1231 and took 62 minutes for 64 passes:
+
+.. code-block:: none
+
+   Number of violations = 2864, 521, 470, 67, 8, 8, 6, 6, 4, ... 4, 3, 3
+   eco: the route ended with 3 markers (database kept as eco_route_markers.odb)
+
+All three markers are on one net, ``_013915_``, the output of
+``u_apb_regs.origin[73]``, which the ECO rerouted because a removed gate of
+the old read path was one of its loads. Its new load is a copied read-path
+gate (``progress_eco_g306``) that the placer put at (233.7, 112.1) um, just
+above the top edge of ``u_engine3`` (110.97 um), while the flop stands at
+(227.2, 98.8) um, left of the engine. The route takes the engine's corner on
+M6, which the engine's abstract blocks on M1 to M6:
+
+.. code-block:: none
+
+   Short  net:_013915_ inst:u_engine3  (231.240, 96.768) - (231.467, 96.800) on M6
+   Short  net:_013915_ net:VDD         (231.413, 103.488) - (233.771, 103.520) on M6
+   Short  net:_013915_ inst:u_engine3  (231.413, 103.488) - (233.771, 103.520) on M6
+
+The likely cause, not yet checked in the guides: the global route's cells at
+the engine's corner keep part of their M6
+capacity, so the guide crosses the corner and the detailed route cannot
+leave it. The fix to try next is in the placement of the new cells (no new
+cell in the gcells that an engine's edge cuts) or in the ECO's global route
+(the engines' area blocked on M2 to M6 for the rerouted nets); neither has
+run.
+
+Timing of the third route
+-------------------------
+
+Extracted (``flow/extract.tcl``) and timed at SS and FF with the SDC read
+again over the parasitics, the routed ECO read setup -45.6 ps and hold
+-8.5 ps:
+
+.. code-block:: none
+
+   result_data[111]/D   -45.6   result_ready (in) -> input16493 -> hold18122 (BUFx2, 25.1 fF, 204 ps slew) -> ...
+   u_command_crossing.result_event_seen/SI   -8.5 (hold, FF)
+
+The result event's D cone took ``result_ready`` itself, since the RTL
+toggled it on the port's handshake, and the placement moved that input to
+the nearest buffered copy of the port, a hold buffer on the result path.
+The plan keeps new loads off the unregistered ``result_ready``, so the RTL
+patch now toggles the event from ``slot_release``, the register of the same
+handshake (a cycle later, which the counts' 80 ns bound covers), and the
+placement no longer takes hold buffers as copies of a signal. The patched
+synthesis then has 92,544 cells, 565 gates are copied, and no copied gate
+reads ``result_ready``. The bench, with its PROGRESS checks, design and
+coverage pass on the new patch (``signoff run --only
+design,bench,coverage``). The hold misses are the routed repair's work,
+which did not run.
 
 Not run
 -------
 
-The repair and route on the ECO's own parasitics, the final database and
-GDS, the ECO's whole signoff run, the own checks on its top and the
-hand-off. The goals that need them are open.
+The ECO on the changed patch, a clean route, the repair and route on the
+ECO's own parasitics, the final
+database and GDS, the ECO's whole signoff run, the own checks on its top
+and the hand-off. The goals that need them are open.
