@@ -306,3 +306,53 @@ proc legalise_new {added prefix} {
   check_placement
   return [dict create kept $kept dropped $dropped filled $filled]
 }
+
+# Guides of the named nets that a detailed route cannot follow: a net of two
+# or more pins without a guide, or a guide on M1 to M6 that covers at least
+# 0.5 um by 0.5 um of a hardened block's obstruction (which starts 1.08 um
+# inside the block's edge in its LEF; 1.1 um is taken). A routing cell is
+# 0.57 um square, so a guide in a cell that the edge cuts is no fault. One
+# line for each fault.
+proc guide_faults {names} {
+  set block [ord::get_db_block]
+  set inset [expr {round(1.1 * [$block getDbUnitsPerMicron])}]
+  set least [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [$inst getName] [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+        [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+    }
+  }
+  set faults {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      lappend faults "$name: no such net"
+      continue
+    }
+    if {[$net isSpecial] || [$net getTermCount] < 2} {
+      continue
+    }
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+      lappend faults "$name: no guide"
+    }
+    foreach guide $guides {
+      if {[[$guide getLayer] getRoutingLevel] > 6} {
+        continue
+      }
+      set box [$guide getBox]
+      foreach entry $blocks {
+        lassign $entry owner x0 y0 x1 y1
+        set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+        set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+        if {$dx >= $least && $dy >= $least} {
+          lappend faults "$name: [[$guide getLayer] getName] guide inside $owner"
+        }
+      }
+    }
+  }
+  return $faults
+}

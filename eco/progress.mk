@@ -31,8 +31,10 @@ ECO_SCAN_MASTER := SDFHx1_ASAP7_75t_L
 ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 ECO_SETUP_MARGIN := 0
 # Before the route the new nets are estimated from placement, so hold is
-# repaired to a margin that the extracted route then uses up in part.
-ECO_PLACED_HOLD_MARGIN := 10
+# repaired to a margin that the extracted route then uses up in part. In
+# pme_mesh_progress-1 a margin of 10 ps came out at -8.5 ps on the routed
+# ECO (new scan inputs), so the margin is 20.
+ECO_PLACED_HOLD_MARGIN := 20
 ECO_ROUTED_HOLD_MARGIN := 5
 export ECO_CLOCK_TREES ECO_LEAF_ADDED ECO_SCAN_MASTER ECO_HOLD_BUFFER ECO_SETUP_MARGIN
 

@@ -56,40 +56,33 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTE_ADJUSTMENT)
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 
-# The incremental router takes the nets that change while it listens, so
-# each net's pins are taken off and put back once it has started.
-proc reroute {net} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set pins [$net getITerms]
-  foreach iterm $pins {
-    $iterm disconnect
-  }
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-}
-
-if {[llength $names] == 0} {
-  puts "eco: no net to reroute"
-  write_lines $::env(ECO_OUT)/reports/$::env(ECO_ROUTE_TO)_rerouted.txt {}
-  write_db $::env(ECO_OUT)/$::env(ECO_ROUTE_TO).odb
-  exit
-}
-
-global_route -start_incremental
+# The wires of the nets to reroute are destroyed first, and global_route
+# then routes only the nets without wires, around every other net's wires
+# and the blocks' obstructions; other nets keep their guides. (The router's
+# incremental mode, started on this routed database, rerouted no net: in
+# pme_mesh_progress-1 the new pins were joined only by the detailed router's
+# straight guide patches, one of them through u_engine3's M2/M3 obstruction.)
 set count 0
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} {
     continue
   }
-  reroute $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   incr count
 }
-global_route -end_incremental -congestion_report_file $::env(ECO_OUT)/reports/eco_congestion.rpt
+tee -file $::env(ECO_OUT)/logs/$::env(ECO_ROUTE_TO)_global.log \
+  [list global_route -verbose -congestion_report_file $::env(ECO_OUT)/reports/$::env(ECO_ROUTE_TO)_congestion.rpt]
 puts "eco: $count nets rerouted of [llength [$block getNets]]"
+
+# Every net to reroute that has two or more pins now has a guide, and none
+# lies inside a block's obstruction (guide_faults, eco/common.tcl).
+set faults [guide_faults $names]
+if {[llength $faults]} {
+  error "eco: global route left [llength $faults] faults: [lrange $faults 0 9]"
+}
 
 proc drc_count {log} {
   set handle [open $log]
@@ -129,5 +122,8 @@ if {$markers != 0} {
   write_db $::env(ECO_OUT)/$::env(ECO_ROUTE_TO)_markers.odb
   error "eco: the route ended with $markers markers (database kept as $::env(ECO_ROUTE_TO)_markers.odb)"
 }
+# Antenna check of the routed database, for the record (rerouted long nets
+# can break the rule again; sign-off judges it)
+tee -file $::env(ECO_OUT)/reports/$::env(ECO_ROUTE_TO)_antenna.txt {check_antennas}
 write_lines $::env(ECO_OUT)/reports/$::env(ECO_ROUTE_TO)_rerouted.txt [lsort -unique $names]
 write_db $::env(ECO_OUT)/$::env(ECO_ROUTE_TO).odb
