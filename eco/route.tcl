@@ -56,6 +56,13 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(ROUTE_ADJUSTMENT)
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 
+if {[llength $names] == 0} {
+  puts "eco: no net to reroute"
+  write_lines $::env(ECO_OUT)/reports/$::env(ECO_ROUTE_TO)_rerouted.txt {}
+  write_db $::env(ECO_OUT)/$::env(ECO_ROUTE_TO).odb
+  exit
+}
+
 # The wires of the nets to reroute are destroyed first, and global_route
 # then routes only the nets without wires, around every other net's wires
 # and the blocks' obstructions; other nets keep their guides. (The router's
