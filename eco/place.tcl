@@ -126,9 +126,9 @@ proc clock_root {inst} {
   return ""
 }
 
-# Next chain member after a flop: the SI reached from its QN through buffers
-proc chain_next {inst} {
-  set frontier [list [[$inst findITerm QN] getNet]]
+# Next chain member after a net: the SI reached from it through buffers
+proc si_after {net} {
+  set frontier [list $net]
   for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
     set onward {}
     foreach net $frontier {
@@ -151,36 +151,142 @@ proc chain_next {inst} {
   return ""
 }
 
-set chains [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $new [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {[[$inst findITerm SI] getNet] eq "NULL"} {
-    continue
-  }
-  dict lappend chains [clock_root $inst] [list $inst [center $inst]]
+# Next chain member after a flop: the SI reached from its QN
+proc chain_next {inst} {
+  return [si_after [[$inst findITerm QN] getNet]]
 }
 
-set groups [dict create]
-foreach inst $added {
-  if {![is_register $inst]} {
+# The top's chains, each traced from its scan_in port: the flops in order
+# and the clock of the first. Chains of the engines start at an engine pin,
+# not at a scan flop, and are left out.
+set chain_flops [dict create]
+set chain_clock [dict create]
+set member [dict create]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
     continue
   }
-  set root [clock_root $inst]
-  if {![dict exists $chains $root]} {
-    error "eco: no scan chain on clock $root for [$inst getName]"
+  set port [$bterm getName]
+  set iterm [si_after [$bterm getNet]]
+  set flops {}
+  while {$iterm ne "" && [llength $flops] < 100000} {
+    set inst [$iterm getInst]
+    lappend flops $inst
+    dict set member [$inst getName] $port
+    set iterm [chain_next $inst]
   }
-  set here [center $inst]
-  set best ""
-  foreach candidate [dict get $chains $root] {
-    set gap [distance $here [lindex $candidate 1]]
-    if {($best eq "" || $gap < [lindex $best 0]) && [chain_next [lindex $candidate 0]] ne ""} {
-      set best [list $gap [lindex $candidate 0]]
+  if {[llength $flops] > 0} {
+    dict set chain_flops $port $flops
+    dict set chain_clock $port [clock_root [lindex $flops 0]]
+  }
+}
+
+# New flops per clock, and each chain's quota of them: a clock's chains end
+# within one flop of each other, as the release's chains are (the
+# scan-shift check holds them to that).
+set new_by_clock [dict create]
+foreach inst $added {
+  if {[is_register $inst]} {
+    dict lappend new_by_clock [clock_root $inst] $inst
+  }
+}
+set quota [dict create]
+dict for {root flops} $new_by_clock {
+  set ports {}
+  set total [llength $flops]
+  dict for {port clock} $chain_clock {
+    if {$clock eq $root} {
+      lappend ports $port
+      incr total [llength [dict get $chain_flops $port]]
     }
   }
-  dict lappend groups [[lindex $best 1] getName] $inst
+  if {[llength $ports] == 0} {
+    error "eco: no scan chain on clock $root for [[lindex $flops 0] getName]"
+  }
+  set floor [expr {$total / [llength $ports]}]
+  set extra [expr {$total % [llength $ports]}]
+  # The longer chains take the longer targets, so that no chain must shrink.
+  set ports [lsort -command [list apply {{chains a b} {
+    expr {[llength [dict get $chains $b]] - [llength [dict get $chains $a]]}
+  }} $chain_flops] $ports]
+  foreach port $ports {
+    set target [expr {$floor + ($extra > 0 ? 1 : 0)}]
+    if {$extra > 0} {
+      incr extra -1
+    }
+    set room [expr {$target - [llength [dict get $chain_flops $port]]}]
+    if {$room < 0} {
+      error "eco: chain $port on $root is longer than its balanced length $target"
+    }
+    dict set quota $port $room
+  }
 }
+
+# Each new flop goes after the nearest flop of a chain of its clock that has
+# room left. The flops whose nearest and second nearest chain lie furthest
+# apart choose first.
+proc nearest_in_chain {here anchors} {
+  set best ""
+  foreach {candidate point} $anchors {
+    set gap [distance $here $point]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $candidate]
+    }
+  }
+  return $best
+}
+# Anchors: every flop of a chain but its last, with its centre
+set anchors [dict create]
+dict for {port flops} $chain_flops {
+  set list {}
+  foreach inst [lrange $flops 0 end-1] {
+    lappend list $inst [center $inst]
+  }
+  dict set anchors $port $list
+}
+set choices {}
+dict for {root flops} $new_by_clock {
+  foreach inst $flops {
+    set here [center $inst]
+    set options {}
+    dict for {port clock} $chain_clock {
+      if {$clock eq $root} {
+        set best [nearest_in_chain $here [dict get $anchors $port]]
+        if {$best ne ""} {
+          lappend options [list [lindex $best 0] $port [lindex $best 1]]
+        }
+      }
+    }
+    set options [lsort -real -index 0 $options]
+    set regret [expr {[llength $options] > 1 ? [lindex $options 1 0] - [lindex $options 0 0] : 0}]
+    lappend choices [list $regret $inst $options]
+  }
+}
+set groups [dict create]
+set joined [dict create]
+foreach choice [lsort -real -decreasing -index 0 $choices] {
+  lassign $choice regret inst options
+  set placed 0
+  foreach option $options {
+    lassign $option gap port anchor
+    if {[dict get $quota $port] > 0} {
+      dict incr quota $port -1
+      dict lappend groups [$anchor getName] $inst
+      dict incr joined $port
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    error "eco: no chain with room for [$inst getName]"
+  }
+}
+set lengths {}
+dict for {port flops} $chain_flops {
+  set added_here [expr {[dict exists $joined $port] ? [dict get $joined $port] : 0}]
+  lappend lengths "$port [dict get $chain_clock $port] [llength $flops] + $added_here"
+}
+write_lines $::env(ECO_OUT)/reports/eco_chains.txt $lengths
 
 set lines {}
 set successors {}
