@@ -49,6 +49,7 @@ release-3 (grid)       whole signoff    +13.5     0             +9.9   0        
 release-3 (top)        whole signoff    +0.2      0             +0.4   0         0    92,025
 edge-agreement-2       models           -         -             -      -         -    -
 pme_mesh_progress-1    ECO route        -45.6     -             -8.5   -         3    -
+pme_mesh_progress-2    final (ECO)      +2.6      0             +0.7   0         0    92,095
 =====================  ===============  ========  ============  =====  ========  ===  ===========
 
 Each run has a record beside this file, except pme_mesh-place-2 and
