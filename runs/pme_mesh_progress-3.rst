@@ -79,6 +79,18 @@ extraction, ``final.log``)
 design area                               92,094 um2 (74%)
 ========================================  =========================
 
+Own checks on the final database
+--------------------------------
+
+.. code-block:: none
+
+   bump_sources.py --check      PASS  bump_sources: up to date
+   frozen_except.py --check     PASS  210 removed gates listed
+   scan_shift.py                PASS  shift 16 to 18: pattern out after 4668, 4669 (inverted), 4668;
+                                      shift 19: 677 (inverted); 0 failures
+   level_figures.py             PASS  slvt_share_pct 10.89, core_utilisation_pct 74.34
+   xcheck.sh --design           PASS
+
 Signoff run
 -----------
 
