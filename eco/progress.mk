@@ -163,11 +163,19 @@ $(PROGRESS)/eco_final_route.odb: $(PROGRESS)/route_repaired.hash
 
 # Final database, netlist, DEF and SPEF, and the GDS
 
-$(PROGRESS)/final.hash: $(PROGRESS)/eco_final_route.odb flow/finish.tcl $(COMMON) FORCE
+# Fillers in every empty site, the removed gates' sites among them (in
+# pme_mesh_progress-3 two stretches of n-well were left without a tap)
+$(PROGRESS)/fill.hash: $(PROGRESS)/eco_final_route.odb eco/fill.tcl $(ECO_SCRIPTS) FORCE
+	$(call hash_inputs,$(COMMON_VARS) FILL_CELLS)
+
+$(PROGRESS)/eco_fill.odb: $(PROGRESS)/fill.hash
+	$(ECO_ENV) ECO_FILL_FROM=eco_final_route $(OPENROAD) eco/fill.tcl > $(PROGRESS)/logs/eco_fill.log
+
+$(PROGRESS)/final.hash: $(PROGRESS)/eco_fill.odb flow/finish.tcl $(COMMON) FORCE
 	$(call hash_inputs,$(COMMON_VARS))
 
 $(PROGRESS)/final.odb: $(PROGRESS)/final.hash
-	OUT=$(PROGRESS) FINAL_FROM=eco_final_route $(OPENROAD) flow/finish.tcl > $(PROGRESS)/logs/final.log
+	OUT=$(PROGRESS) FINAL_FROM=eco_fill $(OPENROAD) flow/finish.tcl > $(PROGRESS)/logs/final.log
 	python3 scripts/approved_cells.py --lists $(CELLS) $(addprefix --allow ,$(ALLOWED_MACROS)) $(PROGRESS)/final.v \
 	  > $(PROGRESS)/reports/final_cells.txt
 
