@@ -1,6 +1,6 @@
 # ECO placement: new cells into free sites beside their fan-in, every
 # existing cell locked, fillers taken out only where new cells go; then the
-# new scan flops stitched into the nearest chain of their clock
+# new scan flops stitched into the chains of their clock, in balanced numbers
 source $::env(ECO_DIR)/common.tcl
 
 read_db $::env(ECO_OUT)/eco_clock.odb
