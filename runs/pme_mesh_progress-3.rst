@@ -91,7 +91,101 @@ Own checks on the final database
    level_figures.py             PASS  slvt_share_pct 10.89, core_utilisation_pct 74.34
    xcheck.sh --design           PASS
 
+Flat timing and power (own checks on the signoff run's netlist and
+parasitics, before the fill below):
+
+.. code-block:: none
+
+   make flat-timing TOP_SIGNOFF=pme_mesh_progress        FLAT TIMING PASS (327 s)
+     func SS  setup +1.8 ps, hold +16.1 ps, skew 79.5 ps
+     func FF  setup +222.8 ps, hold +0.7 ps, skew 69.7 ps
+     shift    SS setup +279.3 ps, FF hold +0.7 ps
+   make power-windows TOP_SIGNOFF=pme_mesh_progress      POWER WINDOWS PASS
+     load 299.451 mW (cells, macros left out), idle 4.222 mW: 1.41% of load, limit 15%
+
 Signoff run
 -----------
 
-(pending)
+``signoff run signoff/pme_mesh_progress.toml -j 8 --record --out
+build/signoff/pme_mesh_progress`` on this run's final database before the
+fill, built on a416e78:
+
+.. code-block:: none
+
+   PASS  lock, size, bench (16), structure (6), crossings (8), design (14),
+         coverage (4), placement (4), frozen (7), equiv (6), gatesim (24),
+         mutants (3), rtl (7), grid (7), power (4), parasitics (3),
+         slack (36), corners (11)
+   N/A   rebuilt (no [[rebuilt]] view), antenna (the kit has no antenna rules)
+   FAIL  lvs          6 of 7: wells, 2 n-wells reach no tap (fill every row):
+                      245.214,114.21 um, 238.572,112.1175 um
+   FAIL  electrical   7 of 13: slew, 51 pins over 320 ps at SS (func and
+                      shift), 22 at TT, 16 at FF
+   FAIL  drc          3 of 5: FIN.W.2 (40) and WELL.W.1 (4), minimum width of
+                      WELL, at (219.81, 124.78), (243.62, 113.20),
+                      (245.24, 113.20) um and others; on 261 of 1,302 windows
+
+The items still running when this record was written (routing, IR drop and the closing items) are added below when they end.
+
+``slack`` passed at every mode and corner on the signoff's own extraction,
+``frozen`` passed (placement and clock tree kept but for the listed
+changes), and ``equiv`` proved every point against the patched synthesis.
+
+Slew
+----
+
+The worst pins, at SS:
+
+.. code-block:: none
+
+   progress_eco_hold11024708/A                 0.644 ns
+   status_data[16]$_DFFE_PP_/SE                0.613 ns  (and status_data[10] to [21]/SE)
+   progress_eco_g468/A1                        0.584 ns
+   status_data[11]$_DFFE_PP_/QN                0.581 ns
+   u_command_crossing.atom_event_seen/QN       0.537 ns
+   u_frame_transform.g_lane[0].u_lane.u_mult.sum_word[41]/QN  0.476 ns
+
+Twelve new flops, ``status_data[10]`` to ``[21]``, joined the scan enable
+net of their chain anchors, ``net2683``, a leaf of the enable tree that
+serves lane 0's multiplier registers of the frame transform; its wire now
+reaches the spine centre. Other misses are new flops' QN outputs (an
+``SDFHx1`` driving its loads, the next flop's SI and hold buffers), new gates
+on long wires and existing outputs that took a new load. The ECO has no
+slew or capacitance repair: the placed repair times on the release's SPEF,
+which keeps an existing net's old parasitics, and the routed repair only
+swaps threshold flavours and adds hold buffers.
+
+A first try of such a step (the resizer's ``repair_design`` on the ECO's
+nets, existing cells held to their footprint) ran on this run's placed
+database in a scratch folder and did not serve: before it the placement
+estimate showed no violation, the resizer then found 3, resized 3 cells and
+added 4 buffers, and after it 12 pins of ``net2683`` read 511 ps. It was not
+committed. What the next run needs: the new flops' scan enables from the
+enable tree's nearest leaf with room (or a new enable buffer for a group of
+them), and a slew and capacitance repair by new buffers on the ECO's own
+extraction, before the final route.
+
+
+Fill
+----
+
+The LVS item failed on wells:
+
+.. code-block:: none
+
+   FAIL  lvs  6 of 7 items passed
+         fail wells: 2 n-wells reach no tap (fill every row): 245.214,114.21 um, 238.572,112.1175 um
+
+Both places are in the rows just above ``u_engine3``, where the logic stage
+removed gates of the old read path (``_103540_``, ``_103544_``,
+``_103605_``, ``_103523_`` and ``_103633_`` at y = 114.21 um, for example)
+and left their sites empty. An empty site cuts the row's n-well, and the
+stretch between two cuts held no tap. The placement's own fill covers only
+the gaps beside new cells. A fill stage (``eco/fill.tcl``, commit 95d72fc)
+now runs ``filler_placement`` on the routed ECO before the final database;
+on this run it placed 773 fillers, and the final database, DEF, netlist and
+GDS were written again from it (setup +1.8 ps, hold +0.7 ps, as before).
+
+After the fill, ``signoff run --only lvs`` on the new final database
+(``--out build/signoff/progress-lvs``) passed, 7 of 7 items in 660 s, wells
+among them. A run of ``--only drc`` on the filled database was started beside it.
