@@ -72,7 +72,8 @@ cells added                               790 (629 logic, 161 hold
                                           buffers)
 gates removed                             210
 threshold swaps of existing cells         184 (routed repair)
-nets rerouted                             1,233 (1.2%)
+nets rerouted                             1,233 by the ECO's list;
+                                          1,856 (1.8%) changed (signoff)
 ECO detailed route                        0 markers, no DRT-1231
 setup at SS, hold at FF (flow's own       +1.8 ps, +0.7 ps
 extraction, ``final.log``)
@@ -125,7 +126,18 @@ fill, built on a416e78:
                       WELL, at (219.81, 124.78), (243.62, 113.20),
                       (245.24, 113.20) um and others; on 261 of 1,302 windows
 
-The items still running when this record was written (routing, IR drop and the closing items) are added below when they end.
+   PASS  macros (11), ir (2), routing (6), clocks (16),
+         constrained (19), exceptions (3), sdc (23), levels, goals (5)
+   SIGNOFF FAIL pme_mesh_progress (not signed off): 27 passed; failed: drc, lvs,
+         electrical; not applicable: antenna, rebuilt, faults, record
+
+The run took 67 minutes. Its goal figures: ``cells_added`` 790,
+``cells_moved`` 0, ``cells_removed`` 210, ``nets_rerouted`` 1,856 (the
+nets whose wires changed, the 1,233 that the ECO rerouted and the
+neighbours that the detailed route moved; goal 5,142). It recorded setup
++1.831 ps and hold +0.682 ps, 281.1 mW (``runs/signoff.csv``).
+``make ir-sum TOP_SIGNOFF=pme_mesh_progress`` then read 1.747% on VDD and
+1.804% on VSS against the 2.00% budget of the two levels (IR SUM PASS).
 
 ``slack`` passed at every mode and corner on the signoff's own extraction,
 ``frozen`` passed (placement and clock tree kept but for the listed
