@@ -200,4 +200,7 @@ GDS were written again from it (setup +1.8 ps, hold +0.7 ps, as before).
 
 After the fill, ``signoff run --only lvs`` on the new final database
 (``--out build/signoff/progress-lvs``) passed, 7 of 7 items in 660 s, wells
-among them. A run of ``--only drc`` on the filled database was started beside it.
+among them. ``signoff run --only drc`` on the same filled database (``--out
+build/signoff/progress-drc``) passed, 3 of 3 items in 2,733 s, with no
+well-width marker. The filled database has not had a whole signoff run, and
+its slew misses stand (above).
