@@ -36,6 +36,9 @@ ECO_SETUP_MARGIN := 0
 # ECO (new scan inputs), so the margin is 20.
 ECO_PLACED_HOLD_MARGIN := 20
 ECO_ROUTED_HOLD_MARGIN := 5
+# Slew target of the electrical repair (ps), under the limit of 320 ps,
+# since its buffers are routed and extracted after it
+ECO_SLEW_TARGET := 270
 export ECO_CLOCK_TREES ECO_LEAF_ADDED ECO_SCAN_MASTER ECO_HOLD_BUFFER ECO_SETUP_MARGIN
 
 # Cells whose pins the detailed routes of pme_mesh_progress-1 (the first
@@ -142,13 +145,24 @@ $(PROGRESS)/eco_route.odb: $(PROGRESS)/route.hash
 $(PROGRESS)/eco_route.spef: $(PROGRESS)/eco_route.odb flow/extract.tcl
 	OUT=$(PROGRESS) EXTRACT_STAGE=eco_route $(OPENROAD) flow/extract.tcl > $(PROGRESS)/logs/extract_eco_route.log
 
-# Repair on the ECO's own extracted parasitics, and a route of what it adds
-$(PROGRESS)/repair_routed.hash: $(PROGRESS)/eco_route.odb $(PROGRESS)/eco_route.spef eco/repair.tcl $(ECO_SCRIPTS) \
+# Slew and capacitance on the ECO's own extracted parasitics, by new buffers
+$(PROGRESS)/electrical.hash: $(PROGRESS)/eco_route.odb $(PROGRESS)/eco_route.spef eco/electrical.tcl $(ECO_SCRIPTS) \
+    $(BLOCK_LIBS) FORCE
+	$(call hash_inputs,$(COMMON_VARS) MAX_UTILIZATION ECO_SLEW_TARGET)
+
+$(PROGRESS)/eco_electrical.odb: $(PROGRESS)/electrical.hash
+	$(ECO_ENV) ECO_ADDED=$(PROGRESS)/reports/eco_repair_added.txt ECO_ELECTRICAL_FROM=eco_route \
+	  ECO_ELECTRICAL_TO=eco_electrical ECO_ELECTRICAL_SPEF=$(PROGRESS)/eco_route.spef ECO_TOUCHED=$(PROGRESS)/reports/eco_touched_nets.txt ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) \
+	  $(OPENROAD) eco/electrical.tcl > $(PROGRESS)/logs/eco_electrical.log
+
+# Timing repair on the ECO's own extracted parasitics, and a route of what
+# the two repairs add
+$(PROGRESS)/repair_routed.hash: $(PROGRESS)/eco_electrical.odb $(PROGRESS)/eco_route.spef eco/repair.tcl $(ECO_SCRIPTS) \
     $(BLOCK_LIBS) FORCE
 	$(call hash_inputs,$(COMMON_VARS) MAX_UTILIZATION ECO_SETUP_MARGIN ECO_ROUTED_HOLD_MARGIN ECO_HOLD_BUFFER)
 
 $(PROGRESS)/eco_repair_routed.odb: $(PROGRESS)/repair_routed.hash
-	$(ECO_ENV) ECO_ADDED=$(PROGRESS)/reports/eco_repair_added.txt ECO_REPAIR_FROM=eco_route \
+	$(ECO_ENV) ECO_ADDED=$(PROGRESS)/reports/eco_electrical_added.txt ECO_REPAIR_FROM=eco_electrical \
 	  ECO_REPAIR_TO=eco_repair_routed ECO_REPAIR_SPEF=$(PROGRESS)/eco_route.spef \
 	  ECO_HOLD_MARGIN=$(ECO_ROUTED_HOLD_MARGIN) $(OPENROAD) eco/repair.tcl > $(PROGRESS)/logs/eco_repair_routed.log
 
