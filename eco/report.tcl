@@ -14,17 +14,21 @@ set_propagated_clock [all_clocks]
 
 set leaves {}
 set flops [dict create]
+# Words split on blanks, since a Tcl list reading would drop the
+# backslashes of the names' escaped brackets
 foreach line [read_lines $::env(ECO_OUT)/reports/eco_clock.txt] {
-  dict set flops [lindex $line 0] 1
-  lappend leaves [lindex $line 2]
+  set words [regexp -all -inline {\S+} $line]
+  dict set flops [lindex $words 0] 1
+  lappend leaves [lindex $words 2]
 }
 
+# The property is given in the user's time unit (ps) already
 proc arrival {pin} {
   set value [get_property $pin arrival_max_rise]
-  if {$value eq ""} {
+  if {![string is double -strict $value]} {
     error "eco: no clock arrival at [get_full_name $pin]"
   }
-  return [sta::time_sta_ui $value]
+  return $value
 }
 
 set lines {}
@@ -48,6 +52,16 @@ foreach leaf [lsort -unique $leaves] {
   lappend lines [format "leaf %s sinks %d mean %.1f min %.1f max %.1f reach_um %.1f" $leaf [llength $values] \
     [expr {$sum / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
     [expr {double($reach) / $dbu}]]
+}
+# Release 1.1's top has none of the new flops, the ECO's top all of them
+set found 0
+foreach name [dict keys $flops] {
+  if {[$block findInst $name] ne "NULL"} {
+    incr found
+  }
+}
+if {$found != 0 && $found != [dict size $flops]} {
+  error "eco: $found of [dict size $flops] new flops are in the database"
 }
 foreach name [dict keys $flops] {
   set inst [$block findInst $name]

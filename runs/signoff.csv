@@ -45,16 +45,16 @@ pme_mesh_progress,bench_load_end_ns,9710.54
 pme_mesh_progress,bench_load_start_ns,3192.53
 pme_mesh_progress,bench_spread_accept_cycles_per_atom,18
 pme_mesh_progress,bench_spread_cycles_per_atom,36
-pme_mesh_progress,cell_area_um2,14305.4
+pme_mesh_progress,cell_area_um2,14310.8
 pme_mesh_progress,core_area_um2,123885
 pme_mesh_progress,die_area_um2,125430
 pme_mesh_progress,excepted_endpoints,1348
 pme_mesh_progress,exceptions,8
-pme_mesh_progress,hold_slack_ns,0.000682
+pme_mesh_progress,hold_slack_ns,0.000471
 pme_mesh_progress,max_delays_ns,0.943
 pme_mesh_progress,period_ns,0.943
-pme_mesh_progress,power_mw,281.144
-pme_mesh_progress,setup_slack_ns,0.001831
+pme_mesh_progress,power_mw,281.145
+pme_mesh_progress,setup_slack_ns,0.002035
 pme_mesh_progress,synth_cells,92538
 pme_mesh_progress,timed_endpoints,63626
-pme_mesh_progress,wire_length_um,937603
+pme_mesh_progress,wire_length_um,937493
