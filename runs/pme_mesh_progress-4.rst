@@ -19,22 +19,24 @@ hashes were unchanged) and are those of run -3: 1,233 nets rerouted, markers
 =================  ==================================================  ========
 stage              what it did                                         time
 =================  ==================================================  ========
-place              as in -3: 629 new cells, 40 scan insertions, chains  3 min
-                   4,668, 4,669, 4,668 and 677
+place              as in -3: 629 new cells, 40 scan insertions,        3 min
+                   chains 4,668, 4,669, 4,668 and 677
 electrical         on the route's extraction: 51 pins over the slew    3 min
                    limit at SS, 0 over capacitance; 17 nets to repair
                    (those over a limit, and the ECO's nets over the
                    target of 270 ps); ``repair_design`` inserted 23
                    buffers in 17 nets and resized 7 cells, which were
-                   put back; after it 0 pins over a limit and 0 pins of
-                   the ECO's nets over the target (the buffers' nets
-                   estimated from placement)
+                   put back; after it 0 pins over a limit and 0 pins
+                   of the ECO's nets over the target (the buffers'
+                   nets estimated from placement)
 timing repair      setup -12.5 ps, hold +0.7 ps before; 175 existing   2 min
                    cells to a faster threshold flavour of the same
-                   footprint, no new cell; setup +1.8 ps, hold +0.7 ps
-final route        40 nets (the 23 buffers' nets) destroyed and        49 min
-                   routed again; no overflow; no DRT-1231; markers
-                   871, 209, 168, 0; ``check_antennas`` 0 violations
+                   footprint, no new cell; setup +1.8 ps, hold +0.7
+                   ps
+final route        40 nets (the 17 repaired nets and the 23 buffers'   49 min
+                   outputs) destroyed and routed again; no overflow;
+                   no DRT-1231; markers 871, 209, 168, 0;
+                   ``check_antennas`` 0 violations
 fill               773 fillers in empty sites                          1 min
 final, GDS         setup +2.0 ps, hold +0.5 ps (flow's extraction);    4 min
                    no pin over a slew or capacitance limit
