@@ -101,8 +101,96 @@ corner a session; after the fix of 2 below):
    corner SS: longest new wire beyond its leaf's reach: 32.8 um
    largest shift of a touched leaf's mean arrival: 8.7 ps
 
-Each new flop's leaf and wire are in ``reports/eco_clock_figures.txt`` of
-the build. Two faults of ``eco/report.tcl`` showed on this run's first
+Each new flop's leaf at SS: the flop, its leaf net, the wire from the
+leaf's driver (um), the leaf's reach to its existing flops (um) and the
+clock arrival (ps):
+
+.. code-block:: none
+
+   atom_event$_SDFFE_PP0P_                              clknet_leaf_0_clkroot_c_net      38.7   5.9  569.6
+   result_event$_SDFFE_PP0P_                            clknet_3_6_0_reduce_clk_w2       18.8  17.5  552.8
+   status_data[10]$_DFFE_PP_                            clknet_3_6_0_clkroot_e1_net       6.6  19.9  549.7
+   status_data[11]$_DFFE_PP_                            clknet_3_6_0_clkroot_e1_net       7.2  19.9  549.8
+   status_data[12]$_DFFE_PP_                            clknet_3_6_0_clkroot_e1_net      10.6  19.9  549.9
+   status_data[13]$_DFFE_PP_                            clknet_3_6_0_clkroot_e1_net       5.3  19.9  549.6
+   status_data[14]$_DFFE_PP_                            clknet_3_6_0_clkroot_e1_net       4.0  19.9  549.6
+   status_data[15]$_DFFE_PP_                            clknet_3_6_0_clkroot_e1_net       3.8  19.9  549.4
+   status_data[16]$_DFFE_PP_                            clknet_3_7_0_clkroot_e1_net       3.8  24.7  551.3
+   status_data[17]$_DFFE_PP_                            clknet_3_7_0_clkroot_e1_net       7.3  24.7  551.6
+   status_data[18]$_DFFE_PP_                            clknet_3_7_0_clkroot_e1_net       3.2  24.7  551.3
+   status_data[19]$_DFFE_PP_                            clknet_3_7_0_clkroot_e1_net       7.9  24.7  551.5
+   status_data[20]$_DFFE_PP_                            clknet_3_7_0_clkroot_e1_net       7.4  24.7  551.7
+   status_data[21]$_DFFE_PP_                            clknet_3_7_0_clkroot_e1_net       8.5  24.7  551.7
+   status_data[22]$_DFFE_PP_                            clknet_3_2_0_clkroot_e2_net      18.7  22.7  553.4
+   status_data[23]$_DFFE_PP_                            clknet_3_2_0_clkroot_e2_net      19.6  22.7  553.4
+   status_data[24]$_DFFE_PP_                            clknet_3_2_0_clkroot_e2_net      21.2  22.7  553.4
+   status_data[25]$_DFFE_PP_                            clknet_3_2_0_clkroot_e2_net      23.0  22.7  553.0
+   status_data[26]$_DFFE_PP_                            clknet_3_2_0_clkroot_e2_net      22.7  22.7  553.3
+   status_data[27]$_DFFE_PP_                            clknet_3_2_0_clkroot_e2_net      20.9  22.7  553.2
+   status_data[28]$_DFFE_PP_                            clknet_3_5_0_clkroot_e2_net      12.9  16.4  560.3
+   status_data[29]$_DFFE_PP_                            clknet_3_5_0_clkroot_e2_net      13.6  16.4  560.0
+   u_apb_regs.progress_copy[0]$_SDFFE_PP0P_             clknet_leaf_18_clkport_apb_net   14.5   8.8  208.2
+   u_apb_regs.progress_copy[10]$_SDFFE_PP0P_            clknet_leaf_8_clkport_apb_net    14.6   6.2  206.1
+   u_apb_regs.progress_copy[11]$_SDFFE_PP0P_            clknet_leaf_17_clkport_apb_net   20.3   8.7  208.2
+   u_apb_regs.progress_copy[12]$_SDFFE_PP0P_            clknet_leaf_8_clkport_apb_net     8.5   6.2  205.1
+   u_apb_regs.progress_copy[13]$_SDFFE_PP0P_            clknet_leaf_8_clkport_apb_net     8.8   6.2  205.3
+   u_apb_regs.progress_copy[14]$_SDFFE_PP0P_            clknet_leaf_8_clkport_apb_net    10.2   6.2  205.8
+   u_apb_regs.progress_copy[15]$_SDFFE_PP0P_            clknet_leaf_8_clkport_apb_net    10.4   6.2  205.8
+   u_apb_regs.progress_copy[16]$_SDFFE_PP0P_            clknet_leaf_17_clkport_apb_net   19.1   8.7  208.2
+   u_apb_regs.progress_copy[17]$_SDFFE_PP0P_            clknet_leaf_8_clkport_apb_net    13.6   6.2  206.0
+   u_apb_regs.progress_copy[18]$_SDFFE_PP0P_            clknet_leaf_17_clkport_apb_net   19.1   8.7  208.1
+   u_apb_regs.progress_copy[19]$_SDFFE_PP0P_            clknet_leaf_18_clkport_apb_net   10.6   8.8  208.0
+   u_apb_regs.progress_copy[1]$_SDFFE_PP0P_             clknet_leaf_18_clkport_apb_net   15.3   8.8  208.2
+   u_apb_regs.progress_copy[2]$_SDFFE_PP0P_             clknet_leaf_18_clkport_apb_net   15.0   8.8  208.3
+   u_apb_regs.progress_copy[3]$_SDFFE_PP0P_             clknet_leaf_18_clkport_apb_net   14.9   8.8  208.4
+   u_apb_regs.progress_copy[4]$_SDFFE_PP0P_             clknet_leaf_25_clkport_apb_net   10.7   6.6  198.4
+   u_apb_regs.progress_copy[5]$_SDFFE_PP0P_             clknet_leaf_25_clkport_apb_net    7.2   6.6  198.3
+   u_apb_regs.progress_copy[6]$_SDFFE_PP0P_             clknet_leaf_25_clkport_apb_net   11.4   6.6  198.4
+   u_apb_regs.progress_copy[7]$_SDFFE_PP0P_             clknet_leaf_19_clkport_apb_net   18.3   8.4  208.0
+   u_apb_regs.progress_copy[8]$_SDFFE_PP0P_             clknet_leaf_25_clkport_apb_net    9.5   6.6  198.4
+   u_apb_regs.progress_copy[9]$_SDFFE_PP0P_             clknet_leaf_19_clkport_apb_net   18.7   8.4  208.0
+   u_command_crossing.atom_event_seen$_SDFF_PP0_        clknet_3_5_0_clkroot_e2_net      27.1  16.4  561.1
+   u_command_crossing.progress_atoms[0]$_SDFFE_PP0P_    clknet_3_5_0_clkroot_e2_net       6.3  16.4  559.3
+   u_command_crossing.progress_atoms[1]$_SDFFE_PP0P_    clknet_3_5_0_clkroot_e2_net      11.2  16.4  559.6
+   u_command_crossing.progress_atoms[2]$_SDFFE_PP0P_    clknet_3_5_0_clkroot_e2_net      10.4  16.4  559.2
+   u_command_crossing.progress_atoms[3]$_SDFFE_PP0P_    clknet_3_4_0_clkroot_e2_net       6.1  15.7  554.1
+   u_command_crossing.progress_atoms[4]$_SDFFE_PP0P_    clknet_3_4_0_clkroot_e2_net      12.3  15.7  556.0
+   u_command_crossing.progress_atoms[5]$_SDFFE_PP0P_    clknet_3_4_0_clkroot_e2_net       9.7  15.7  555.1
+   u_command_crossing.progress_atoms[6]$_SDFFE_PP0P_    clknet_3_4_0_clkroot_e2_net      14.3  15.7  556.1
+   u_command_crossing.progress_atoms[7]$_SDFFE_PP0P_    clknet_3_4_0_clkroot_e2_net      13.5  15.7  556.6
+   u_command_crossing.progress_atoms[8]$_SDFFE_PP0P_    clknet_3_4_0_clkroot_e2_net      12.7  15.7  556.7
+   u_command_crossing.progress_atoms[9]$_SDFFE_PP0P_    clknet_3_0_0_clkroot_e2_net      11.6  13.8  552.6
+   u_command_crossing.progress_results[0]$_SDFFE_PP0P_  clknet_3_0_0_clkroot_e2_net      10.8  13.8  552.5
+   u_command_crossing.progress_results[1]$_SDFFE_PP0P_  clknet_3_0_0_clkroot_e2_net      11.5  13.8  552.4
+   u_command_crossing.progress_results[2]$_SDFFE_PP0P_  clknet_3_0_0_clkroot_e2_net       2.8  13.8  551.4
+   u_command_crossing.progress_results[3]$_SDFFE_PP0P_  clknet_3_0_0_clkroot_e2_net       2.3  13.8  550.6
+   u_command_crossing.progress_results[4]$_SDFFE_PP0P_  clknet_3_0_0_clkroot_e2_net       2.1  13.8  550.7
+   u_command_crossing.progress_results[5]$_SDFFE_PP0P_  clknet_3_1_0_clkroot_e2_net       7.5  14.3  560.0
+   u_command_crossing.progress_results[6]$_SDFFE_PP0P_  clknet_3_1_0_clkroot_e2_net       4.5  14.3  560.4
+   u_command_crossing.progress_results[7]$_SDFFE_PP0P_  clknet_3_1_0_clkroot_e2_net       4.3  14.3  560.4
+   u_command_crossing.progress_results[8]$_SDFFE_PP0P_  clknet_3_1_0_clkroot_e2_net       5.0  14.3  560.5
+   u_command_crossing.progress_results[9]$_SDFFE_PP0P_  clknet_3_1_0_clkroot_e2_net       7.8  14.3  560.9
+   u_command_crossing.result_event_seen$_SDFF_PP0_      clknet_3_1_0_clkroot_e2_net      39.3  14.3  565.1
+
+New paths
+---------
+
+The worst paths that end at a new flop's D or SI, and that start at a new
+flop, on the flow's extraction of the final database (``report_checks``
+with ``-corner ss`` for setup and ``-corner ff`` for hold, a scratch script
+on ``final.odb`` and ``final.spef``; sign-off's own slack is above):
+
+.. code-block:: none
+
+   setup SS, to new flops     clk      u_command_crossing.progress_results[9]/D   +118.0 ps
+                              apb_clk  u_apb_regs.progress_copy[14]/D             slack 9,388.1 ps
+                              path delay (crossing bound) progress_copy[14]/D     +590.2 ps
+   setup SS, from new flops   clk      u_command_crossing.progress_results[9]/D   +118.0 ps
+                              apb_clk  apb_prdata[1]/D                            slack 9,424.0 ps
+   hold FF, to new flops      clk      status_data[27]/SI                         +11.5 ps
+                              apb_clk  u_apb_regs.progress_copy[9]/SI             +14.3 ps
+   hold FF, from new flops    clk      u_command_crossing.progress_results[9]/SI  +27.1 ps
+                              apb_clk  u_apb_regs.progress_copy[6]/D              +41.4 ps Two faults of ``eco/report.tcl`` showed on this run's first
 report and are fixed: it took the arrival property for seconds (arrivals
 read 1e12 times too large), and it read ``reports/eco_clock.txt`` as Tcl
 lists, which dropped the backslashes of escaped brackets, so the 60 new flops
