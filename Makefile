@@ -337,6 +337,10 @@ TOP_RUN := $(SIGNOFF_OUT)/$(TOP_SIGNOFF)
 TOP_FINAL := $(TOP_RUN)/layout/final.v
 BLOCK_FINAL := $(SIGNOFF_OUT)/grid_engine/layout/final.v
 STA_OUT := build/sta$(if $(filter-out pme_mesh,$(TOP_SIGNOFF)),/$(TOP_SIGNOFF))
+# The RTL whose workload run gives the top's activity: the ECO's patched copy
+# for its top
+TOP_DESIGN := $(if $(filter pme_mesh_progress,$(TOP_SIGNOFF)),build/pme_mesh_progress/src/design.json,design.json)
+HANDOFF_DESIGN = $(if $(filter pme_mesh_progress,$(HANDOFF_TOP_RUN)),build/pme_mesh_progress/src/design.json,design.json)
 
 .PHONY: flat-timing edge-agreement power-windows ir-sum
 
@@ -358,7 +362,8 @@ edge-agreement:
 
 power-windows:
 	scripts/power_windows.sh --top $(TOP_FINAL) --block $(BLOCK_FINAL) --out $(STA_OUT)/power \
-	  --top-spef $(TOP_RUN)/parasitics/TT.spef --block-spef $(SIGNOFF_OUT)/grid_engine/parasitics/TT.spef
+	  --top-spef $(TOP_RUN)/parasitics/TT.spef --block-spef $(SIGNOFF_OUT)/grid_engine/parasitics/TT.spef \
+	  --design $(TOP_DESIGN)
 
 ir-sum:
 	python3 scripts/ir_sum.py --grid-engine $(SIGNOFF_OUT)/grid_engine --top $(TOP_RUN)
@@ -402,7 +407,7 @@ power-figures:
 	scripts/power_windows.sh --top $(SIGNOFF_OUT)/$(HANDOFF_TOP_RUN)/layout/final.v --block $(BLOCK_FINAL) \
 	  --top-spef $(SIGNOFF_OUT)/$(HANDOFF_TOP_RUN)/parasitics/TT.spef \
 	  --block-spef $(SIGNOFF_OUT)/grid_engine/parasitics/TT.spef \
-	  --out $(HANDOFF)/power --figures $(HANDOFF)/power.txt
+	  --out $(HANDOFF)/power --figures $(HANDOFF)/power.txt --design $(HANDOFF_DESIGN)
 
 # Project checks
 

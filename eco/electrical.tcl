@@ -1,11 +1,19 @@
-# ECO electrical repair: on the routed ECO and its own extracted parasitics,
-# nets over the slew or capacitance limit get new buffers (repair_design).
-# Every cell that stands in the database is held, so no existing or earlier
-# ECO cell changes; the buffers go to free sites, and the final route joins
-# them. (pme_mesh_progress-3 left 51 pins over the slew limit at SS: new
-# scan flops on a far scan-enable leaf and a far chain neighbour, and new
-# flops' outputs on long wires. The placed repair cannot see them, since it
-# reads the release's parasitics for every existing net.)
+# ECO electrical repair: nets over the slew or capacitance limit get new
+# buffers (repair_design). Every cell that stands in the database is held,
+# so no existing or earlier ECO cell changes; the buffers go to free sites.
+#
+# It runs twice. On the placed ECO (ECO_ELECTRICAL_SPEF empty) the ECO's
+# nets, those on its cells or with pins that it changed, are estimated from
+# placement and repaired to the target, so that the route joins the buffers
+# with everything else; other nets keep their routes and are not judged
+# there. On the routed ECO and its own extraction, every net over a limit
+# and the ECO's nets over the target are repaired, and the final route joins
+# the buffers. (pme_mesh_progress-3 left 51 pins over the slew limit at SS:
+# new scan flops on a far scan enable leaf and a far chain neighbour, and
+# new flops' outputs on long wires. The timing repair of the placed ECO
+# cannot see them, since it reads the release's parasitics for every
+# existing net. In pme_mesh_progress-4 the routed repair alone mended them,
+# at the cost of a second detailed route of the whole top.)
 source $::env(ECO_DIR)/common.tcl
 
 set from $::env(ECO_ELECTRICAL_FROM)
@@ -13,10 +21,13 @@ set to $::env(ECO_ELECTRICAL_TO)
 load_stage $::env(ECO_OUT)/$from.odb 1
 set block [ord::get_db_block]
 
+set routed [expr {$::env(ECO_ELECTRICAL_SPEF) ne ""}]
 proc read_parasitics {} {
   estimate_parasitics -placement
-  foreach corner [string tolower $::env(CORNERS)] {
-    read_spef -corner $corner $::env(ECO_ELECTRICAL_SPEF)
+  if {$::routed} {
+    foreach corner [string tolower $::env(CORNERS)] {
+      read_spef -corner $corner $::env(ECO_ELECTRICAL_SPEF)
+    }
   }
 }
 read_parasitics
@@ -78,7 +89,10 @@ proc net_of {pin} {
 }
 set nets [dict create]
 foreach pin $pins_over {
-  dict set nets [[net_of $pin] getName] 1
+  set net [net_of $pin]
+  if {$routed || [dict exists $eco_nets [$net getName]]} {
+    dict set nets [$net getName] 1
+  }
 }
 foreach pin $pins_target {
   set net [net_of $pin]
@@ -138,7 +152,7 @@ foreach inst $fresh {
   }
 }
 if {[llength $fresh]} {
-  legalise_new $fresh PROGRESS_ECO_FILL_electrical_
+  legalise_new $fresh PROGRESS_ECO_FILL_[string map {eco_ {}} $to]_
 }
 # The resizer estimates the nets that it changed from placement, and the
 # legaliser's moves reach it; the extraction would give the split nets their
@@ -160,11 +174,20 @@ puts [format "eco electrical: %d buffers added; %d pins of the ECO's nets over t
 write_lines $::env(ECO_OUT)/reports/${to}_added.txt \
   [concat [read_lines $::env(ECO_ADDED)] [lmap inst $fresh {$inst getName}]]
 set report $::env(ECO_OUT)/reports/${to}.txt
-write_lines $report [list "Before ($from, its extraction), at the limits:" $text_before "" \
+set source [expr {$routed ? "its extraction" : "placement estimates"}]
+write_lines $report [list "Before ($from, $source), at the limits:" $text_before "" \
   "Before, at the target of $::env(ECO_SLEW_TARGET):" $text_target "" "Nets repaired:" {*}[dict keys $nets] "" \
   "After, [llength $fresh] buffers (their nets estimated from placement), at the limits:" $text_left "" \
   "After, at the target ($eco_left pins of the ECO's nets):" $text_after]
-if {$slew_left + $cap_left > 0} {
-  error "eco: [expr {$slew_left + $cap_left}] pins still over a limit after the repair (${to}.txt)"
+# Pins still over a limit after the repair stop the stage: any such pin on
+# the routed ECO, a pin of the ECO's nets on the placed one
+set left 0
+foreach pin $pins_left {
+  if {$routed || [dict exists $eco_nets [[net_of $pin] getName]] || [dict exists $nets [[net_of $pin] getName]]} {
+    incr left
+  }
+}
+if {$left > 0} {
+  error "eco: $left pins still over a limit after the repair (${to}.txt)"
 }
 write_db $::env(ECO_OUT)/$to.odb

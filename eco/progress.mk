@@ -124,13 +124,26 @@ $(PROGRESS)/eco_place.odb: $(PROGRESS)/place.hash
 	$(ECO_ENV) ECO_ADDED=$(PROGRESS)/reports/eco_logic_added.txt \
 	  $(OPENROAD) eco/place.tcl > $(PROGRESS)/logs/eco_place.log
 
+# Slew and capacitance of the ECO's nets on placement estimates, by new
+# buffers, so that the route joins them
+$(PROGRESS)/electrical_placed.hash: $(PROGRESS)/eco_place.odb eco/electrical.tcl $(ECO_SCRIPTS) $(BLOCK_LIBS) FORCE
+	$(call hash_inputs,$(COMMON_VARS) MAX_UTILIZATION ECO_SLEW_TARGET)
+
+$(PROGRESS)/eco_electrical_placed.odb: $(PROGRESS)/electrical_placed.hash
+	$(ECO_ENV) ECO_ADDED=$(PROGRESS)/reports/eco_logic_added.txt ECO_ELECTRICAL_FROM=eco_place \
+	  ECO_ELECTRICAL_TO=eco_electrical_placed ECO_ELECTRICAL_SPEF= \
+	  ECO_TOUCHED=$(PROGRESS)/reports/eco_touched_nets.txt ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) \
+	  $(OPENROAD) eco/electrical.tcl > $(PROGRESS)/logs/eco_electrical_placed.log
+
 # Repair before the route, on the release's parasitics and placement
 # estimates of the new nets
-$(PROGRESS)/repair.hash: $(PROGRESS)/eco_place.odb build/pme_mesh/final.spef eco/repair.tcl $(ECO_SCRIPTS) $(BLOCK_LIBS) FORCE
+$(PROGRESS)/repair.hash: $(PROGRESS)/eco_electrical_placed.odb build/pme_mesh/final.spef eco/repair.tcl $(ECO_SCRIPTS) \
+    $(BLOCK_LIBS) FORCE
 	$(call hash_inputs,$(COMMON_VARS) MAX_UTILIZATION ECO_SETUP_MARGIN ECO_PLACED_HOLD_MARGIN ECO_HOLD_BUFFER)
 
 $(PROGRESS)/eco_repair.odb: $(PROGRESS)/repair.hash
-	$(ECO_ENV) ECO_ADDED=$(PROGRESS)/reports/eco_logic_added.txt ECO_REPAIR_FROM=eco_place ECO_REPAIR_TO=eco_repair \
+	$(ECO_ENV) ECO_ADDED=$(PROGRESS)/reports/eco_electrical_placed_added.txt ECO_REPAIR_FROM=eco_electrical_placed \
+	  ECO_REPAIR_TO=eco_repair \
 	  ECO_REPAIR_SPEF=build/pme_mesh/final.spef ECO_HOLD_MARGIN=$(ECO_PLACED_HOLD_MARGIN) \
 	  $(OPENROAD) eco/repair.tcl > $(PROGRESS)/logs/eco_repair.log
 
@@ -152,7 +165,8 @@ $(PROGRESS)/electrical.hash: $(PROGRESS)/eco_route.odb $(PROGRESS)/eco_route.spe
 
 $(PROGRESS)/eco_electrical.odb: $(PROGRESS)/electrical.hash
 	$(ECO_ENV) ECO_ADDED=$(PROGRESS)/reports/eco_repair_added.txt ECO_ELECTRICAL_FROM=eco_route \
-	  ECO_ELECTRICAL_TO=eco_electrical ECO_ELECTRICAL_SPEF=$(PROGRESS)/eco_route.spef ECO_TOUCHED=$(PROGRESS)/reports/eco_touched_nets.txt ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) \
+	  ECO_ELECTRICAL_TO=eco_electrical ECO_ELECTRICAL_SPEF=$(PROGRESS)/eco_route.spef \
+	  ECO_TOUCHED=$(PROGRESS)/reports/eco_touched_nets.txt ECO_SLEW_TARGET=$(ECO_SLEW_TARGET) \
 	  $(OPENROAD) eco/electrical.tcl > $(PROGRESS)/logs/eco_electrical.log
 
 # Timing repair on the ECO's own extracted parasitics, and a route of what

@@ -5,8 +5,10 @@
 #   scripts/power_windows.sh --top build/pme_mesh/final.v --block build/grid_engine/final.v \
 #     --top-spef build/signoff/pme_mesh/parasitics/TT.spef --block-spef build/signoff/grid_engine/parasitics/TT.spef
 #
-# The bench runs on the RTL, and the activity of its registers, clock gates,
-# macro outputs and ports is carried onto the netlist by name.
+# The bench runs on the RTL that the design file names (--design, design.json
+# unless given; release 1.2's ECO gives its patched copy's), and the activity
+# of its registers, clock gates, macro outputs and ports is carried onto the
+# netlist by name.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -24,12 +26,14 @@ inject=0
 rebuild=0
 jobs=4
 figures=""
+design=design.json
 
 usage() {
   sed -n '2,9p' "$0" | sed 's/^# \{0,1\}//'
   echo "options: --top V --block V [--top-spef F --block-spef F] [--out DIR] [--rebuild] [--inject]"
   echo "         [--min-match PCT of registers with an RTL twin, default 95] [--reuse-activity]"
   echo "         [--reuse-power] [--jobs N for the bench build, default 4] [--figures FILE]"
+  echo "         [--design FILE, default design.json]"
   exit 2
 }
 
@@ -46,6 +50,7 @@ while [ $# -gt 0 ]; do
     --reuse-power) reuse=1; reuse_power=1; shift ;;
     --jobs) jobs=$2; shift 2 ;;
     --figures) figures=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --inject) inject=1; shift ;;
     -h|--help) usage ;;
     *) echo "ERROR: unknown argument $1"; usage ;;
@@ -61,7 +66,7 @@ fail() {
 # Inputs
 
 [ -n "$top" ] && [ -n "$block" ] || usage
-for file in "$top" "$block" $top_spef $block_spef design.json constraints/pme_mesh.sdc sim/fakeregfile_128x64.sv; do
+for file in "$top" "$block" $top_spef $block_spef "$design" constraints/pme_mesh.sdc sim/fakeregfile_128x64.sv; do
   [ -r "$file" ] || fail "cannot read $file"
 done
 if [ -n "$top_spef$block_spef" ] && { [ -z "$top_spef" ] || [ -z "$block_spef" ]; }; then
@@ -78,14 +83,14 @@ if [ "$reuse" = 0 ]; then
 
 # Workload run, as signoff names it: the run called *workload*, with the core period appended last
 
-IFS=$'\t' read -r workload period < <(python3 - <<'EOF'
-import json
-design = json.load(open("design.json"))
+IFS=$'\t' read -r workload period < <(python3 - "$design" <<'EOF'
+import json, sys
+design = json.load(open(sys.argv[1]))
 runs = [run for run in design["bench"]["plusargs"] if "workload" in run]
 print(runs[0] if runs else "", design["clocks"][0]["period_ns"], sep="\t")
 EOF
 )
-[ -n "$workload" ] || fail "design.json has no workload run"
+[ -n "$workload" ] || fail "$design has no workload run"
 args="$workload +period_ns=$period"
 echo "workload run: $args"
 
@@ -154,10 +159,10 @@ bind pme_mesh_tb power_dump u_power_dump ();
 EOF
 
 mapfile -t sources < <(python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, sys
+design = json.load(open(sys.argv[1]))
 print("\n".join(design["files"] + ["sim/fakeregfile_128x64.sv"]))
-print("\n".join(design["bench"]["files"]))')
+print("\n".join(design["bench"]["files"]))' "$design")
 stamp=$(cat "${sources[@]}" "$out"/models/* | sha256sum | cut -c1-64)
 if [ "$rebuild" = 1 ] || [ ! -x "$out/obj/sim" ] || [ "$(cat "$out/obj/sources.sha256" 2>/dev/null)" != "$stamp" ]; then
   echo "building the bench with tracing"
