@@ -73,16 +73,20 @@ step pme_mesh_cts make cts LEVEL=pme_mesh THREADS=8
 collect grid_engine_signoff
 step pme_mesh_gds make gds LEVEL=pme_mesh THREADS=8
 step bump_points python3 scripts/bump_sources.py build/pme_mesh/final.def signoff/pme_mesh.toml --check
-step pme_mesh_signoff signoff run signoff/pme_mesh.toml -j 8 --record --out build/signoff/pme_mesh
 
-# release 1.2: the ECO on the rebuilt top, after the top's signoff run, since
-# its routes take as much memory as the top's
+# release 1.2: the ECO on the rebuilt top, alone, since its routes take about
+# 30 GB; then the two tops' signoff runs side by side, 7 jobs each (about 15
+# GB each at their peak), which saves about an hour against one after the
+# other
 step progress_base make progress-base LEVEL=pme_mesh
 step progress_gds make progress LEVEL=pme_mesh THREADS=8
 step progress_bump_points python3 scripts/bump_sources.py build/pme_mesh_progress/final.def \
   signoff/pme_mesh_progress.toml --check
 step progress_except python3 eco/frozen_except.py --check build/pme_mesh_progress signoff/pme_mesh_progress.toml
-step progress_signoff signoff run signoff/pme_mesh_progress.toml -j 8 --record --out build/signoff/pme_mesh_progress
+background pme_mesh_signoff signoff run signoff/pme_mesh.toml -j 7 --record --out build/signoff/pme_mesh
+background progress_signoff signoff run signoff/pme_mesh_progress.toml -j 7 --record --out build/signoff/pme_mesh_progress
+collect pme_mesh_signoff
+collect progress_signoff
 
 # own checks on the final databases and netlists
 step scan_shift_grid_engine make scan-shift LEVEL=grid_engine CHECK_STAGE=final
