@@ -42,10 +42,12 @@ ECO_SLEW_TARGET := 270
 export ECO_CLOCK_TREES ECO_LEAF_ADDED ECO_SCAN_MASTER ECO_HOLD_BUFFER ECO_SETUP_MARGIN
 
 # Cells whose pins the detailed routes of pme_mesh_progress-1 (the first
-# four) and -3 (atom_data[233], on its SI) left without an access point
-# (DRT-1231), though the ECO did not touch them
+# four), -3 (atom_data[233], on its SI) and -5 (snapshot_origin[4], on its
+# SE) left without an access point (DRT-1231), though the ECO did not touch
+# them
 ECO_ROUTE_BLOCKED := u_frame_transform.coefficient\[1834\]$$_DFFE_PP_ u_sequencer.timer\[5\]$$_SDFF_PP0_ \
-  gin_data\[111\]$$_DFFE_PP_ u_frame_transform.u_former.entry_sum\[2\]$$_DFFE_PP_ atom_data\[233\]$$_DFFE_PP_
+  gin_data\[111\]$$_DFFE_PP_ u_frame_transform.u_former.entry_sum\[2\]$$_DFFE_PP_ atom_data\[233\]$$_DFFE_PP_ \
+  snapshot_origin\[4\]$$_DFFE_PP_
 export ECO_ROUTE_BLOCKED
 
 ECO_SCRIPTS := eco/common.tcl $(COMMON)
