@@ -223,6 +223,13 @@ On the signoff run's netlist and parasitics (below):
    make ir-sum TOP_SIGNOFF=pme_mesh_progress             IR SUM PASS
      VDD 0.446 + 1.302 = 1.747%, VSS 0.458 + 1.346 = 1.804%, limit 2.00%
 
+The power windows above took their activity from release 1.1's RTL, so 70
+of the ECO's 41,822 registers had no RTL twin. With
+``scripts/power_windows.sh --design`` (commit 511c111), which the make
+target now gives the patched copy's design file for the ECO's top, the same
+check on the same signoff run matched all but 6 (99.9%): load 299.309 mW,
+idle 4.214 mW, 1.41% (POWER WINDOWS PASS).
+
 Signoff run
 -----------
 
