@@ -6,9 +6,8 @@
 # nets, those on its cells or with pins that it changed, are estimated from
 # placement and repaired to the target, so that the route joins the buffers
 # with everything else; other nets keep their routes and are not judged
-# there. On the routed ECO and its own extraction, every net over a limit
-# and the ECO's nets over the target are repaired, and the final route joins
-# the buffers. (pme_mesh_progress-3 left 51 pins over the slew limit at SS:
+# there. On the routed ECO and its own extraction, every net over a limit is
+# repaired to the target, and the final route joins the buffers. (pme_mesh_progress-3 left 51 pins over the slew limit at SS:
 # new scan flops on a far scan enable leaf and a far chain neighbour, and
 # new flops' outputs on long wires. The timing repair of the placed ECO
 # cannot see them, since it reads the release's parasitics for every
@@ -65,7 +64,7 @@ proc over {label} {
     setup %.1f ps, hold %.1f ps" $label $slew $cap [worst max] [worst min]]
   return [list $slew $cap [lsort -unique $pins] $text]
 }
-# The nets to repair: those over a limit, and the ECO's nets (on its cells,
+# The nets to repair: those over a limit, and on the placed ECO the ECO's nets (on its cells,
 # or with pins that it changed) over the repair's slew target. The target
 # (ECO_SLEW_TARGET, in the libraries' time unit) lies under the limit, since
 # the buffers' nets are routed and extracted after the repair.
@@ -94,10 +93,18 @@ foreach pin $pins_over {
     dict set nets [$net getName] 1
   }
 }
-foreach pin $pins_target {
-  set net [net_of $pin]
-  if {[dict exists $eco_nets [$net getName]]} {
-    dict set nets [$net getName] 1
+# The ECO's nets over the target are taken on placement estimates only: on
+# the routed ECO a net that no buffer joins is not routed again, so its
+# extracted slew is final, and the target serves only the nets repaired
+# (in pme_mesh_progress-5 the placed repair left no pin over a limit, and
+# taking the routed nets over 270 ps would have cost a second route for 8
+# buffers).
+if {!$routed} {
+  foreach pin $pins_target {
+    set net [net_of $pin]
+    if {[dict exists $eco_nets [$net getName]]} {
+      dict set nets [$net getName] 1
+    }
   }
 }
 
@@ -122,8 +129,10 @@ dict for {name value} $nets {
     [$iterm getInst] setDoNotTouch 0
   }
 }
-puts "eco electrical: [dict size $nets] nets over a limit"
-repair_design -max_utilization $::env(MAX_UTILIZATION)
+puts "eco electrical: [dict size $nets] nets to repair"
+if {[dict size $nets] > 0} {
+  repair_design -max_utilization $::env(MAX_UTILIZATION)
+}
 set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
