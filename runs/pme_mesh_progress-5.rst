@@ -1,5 +1,5 @@
 pme_mesh_progress-5: the slew repair ahead of the route
-======================================================
+=======================================================
 
 ``make progress LEVEL=pme_mesh THREADS=8 -o build/pme_mesh/final.odb -o
 build/pme_mesh/final.spef`` on the build of run release-3, as runs -3 and
@@ -15,12 +15,12 @@ Stages
 =================  ==================================================  ========
 stage              what it did                                         time
 =================  ==================================================  ========
-electrical,        on placement estimates: 30 pins of the ECO's nets   4 min
-placed             over the slew limit (``status_data[10]`` to ``[21]``
-                   SE, ``carry_word[17]`` and ``[42]`` SI, new QN
-                   outputs), 9 nets to repair; 16 buffers, 4 resized
-                   cells put back; after it 0 of the ECO's pins over
-                   270 ps
+slew, placed       on placement estimates: 30 pins of the ECO's nets   4 min
+                   over the slew limit (``status_data[10]`` to
+                   ``[21]`` SE, ``carry_word[17]`` and ``[42]`` SI,
+                   new QN outputs), 9 nets to repair; 16 buffers, 4
+                   resized cells put back; after it 0 of the ECO's
+                   pins over 270 ps
 repair             153 hold buffers (161 in -4); setup +0.2 ps, hold   5 min
                    +0.4 ps on the release's parasitics and estimates
 route, first       1,241 nets; markers 5,380 and 947, then a stop on   47 min
@@ -29,8 +29,8 @@ route, first       1,241 nets; markers 5,380 and 947, then a stop on   47 min
                    ``ECO_ROUTE_BLOCKED`` (43474c5)
 route, second      1,245 nets; no DRT-1231; markers 5,414, 913, 736,   54 min
                    52, 2, 2, 0; ``check_antennas`` 0 violations
-electrical,        on the route's extraction: 0 pins over a limit      4 min
-routed             (51 in -4 at this point); 7 of the ECO's nets over
+slew, routed       on the route's extraction: 0 pins over a limit      4 min
+                   (51 in -4 at this point); 7 of the ECO's nets over
                    270 ps
 =================  ==================================================  ========
 
@@ -46,17 +46,18 @@ electrical repair on ran again with that change:
 =================  ==================================================  ========
 stage              what it did                                         time
 =================  ==================================================  ========
-electrical,        0 pins over a limit, 0 nets to repair, 0 buffers    4 min
-routed             (36 pins of the ECO's nets between 270 and 320 ps,
+slew, routed       0 pins over a limit, 0 nets to repair, 0 buffers    4 min
+                   (36 pins of the ECO's nets between 270 and 320 ps,
                    left as routed)
 timing repair      setup -12.8 ps, hold +0.7 ps before; 160 existing   2 min
                    cells to a faster threshold flavour of the same
-                   footprint, no new cell; setup +0.5 ps, hold +0.7 ps
+                   footprint, no new cell; setup +0.5 ps, hold +0.7
+                   ps
 final route        no net to reroute                                   0 min
 fill, final, GDS   773 fillers; setup +0.5 ps, hold +0.7 ps (flow's    4 min
                    extraction); no pin over a slew or capacitance
-                   limit (``final_electrical.txt`` empty); 0 cells off
-                   the list
+                   limit (``final_electrical.txt`` empty); 0 cells
+                   off the list
 =================  ==================================================  ========
 
 From the cached placement to the picture the stages took about 75 minutes
