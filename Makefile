@@ -330,17 +330,15 @@ clean:
 # Checks across the levels, on the netlists and parasitics of the whole signoff runs
 
 SIGNOFF_OUT := build/signoff
-# TOP_SIGNOFF names the top's signoff run: pme_mesh, or pme_mesh_progress for
-# release 1.2's ECO
+# TOP_SIGNOFF names the top's signoff run
 TOP_SIGNOFF ?= pme_mesh
 TOP_RUN := $(SIGNOFF_OUT)/$(TOP_SIGNOFF)
 TOP_FINAL := $(TOP_RUN)/layout/final.v
 BLOCK_FINAL := $(SIGNOFF_OUT)/grid_engine/layout/final.v
 STA_OUT := build/sta$(if $(filter-out pme_mesh,$(TOP_SIGNOFF)),/$(TOP_SIGNOFF))
-# The RTL whose workload run gives the top's activity: the ECO's patched copy
-# for its top
-TOP_DESIGN := $(if $(filter pme_mesh_progress,$(TOP_SIGNOFF)),build/pme_mesh_progress/src/design.json,design.json)
-HANDOFF_DESIGN = $(if $(filter pme_mesh_progress,$(HANDOFF_TOP_RUN)),build/pme_mesh_progress/src/design.json,design.json)
+# The RTL whose workload run gives the top's activity
+TOP_DESIGN := design.json
+HANDOFF_DESIGN := design.json
 
 .PHONY: flat-timing edge-agreement power-windows ir-sum
 
@@ -380,9 +378,7 @@ HANDOFF := build/handoff
 HANDOFF_BLOCK_VIEWS := build/grid_engine/grid_engine.lef \
   $(foreach corner,$(MODEL_CORNERS),$(foreach view,_late _early,build/grid_engine/grid_engine_$(corner)$(view).lib) \
     build/grid_engine/grid_engine_$(corner).lib)
-# Release 1.2 hands off the ECO'd top (pme_mesh_progress) with release 1.1's
-# partition; HANDOFF_TOP_RUN=pme_mesh hands off release 1.1's top.
-HANDOFF_TOP_RUN ?= pme_mesh_progress
+HANDOFF_TOP_RUN ?= pme_mesh
 HANDOFF_TOP_OUT := build/$(HANDOFF_TOP_RUN)
 HANDOFF_ARGS := --out $(HANDOFF) --signoff $(SIGNOFF_OUT) --top-run $(HANDOFF_TOP_RUN)
 
@@ -421,6 +417,3 @@ signoff:
 
 ci:
 	scripts/ci.sh
-
-# Release 1.2's ECO on release 1.1's top
-include eco/progress.mk

@@ -83,7 +83,7 @@
       "+test=apb_reset +case=small +seed=3",
       "+test=min_reset +case=small +case2=single +seed=4 +apb_period_ns=10.0013",
       "+test=framing +case=small +case2=single",
-      "+test=abort +case=small"
+      "+test=abort +case=small +case2=single"
     ]
   },
   "spec": "doc/specification.rst",

@@ -115,6 +115,9 @@ Ports
 Every output comes from a register. Every stream and APB input is
 registered right behind its input buffer, except ``result_ready`` and
 ``grid_out_ready``, which select the entry of a two-entry output stage.
+``atom_in_valid`` and ``grid_in_valid`` also drive their ready register
+through a gate or two, and ``grid_out_ready`` also closes the ``grid_in``
+stale window on the edge of the last ``grid_out`` beat.
 
 .. list-table::
    :header-rows: 1
@@ -207,13 +210,13 @@ block's outputs are undefined until they have.
      - effect
    * - ``rst_n``
      - ``clk``
-     - 40 ns
+     - 40 ns and four ``apb_clk`` periods
      - The sequencer goes to ``CLEAR``, every stream and pipeline empties,
        and the run in progress and any run command not yet taken are
        discarded. The APB registers keep their values.
    * - ``apb_rst_n``
      - ``apb_clk``
-     - 30 ns (three periods)
+     - three ``apb_clk`` periods
      - The registers return to their reset values and a pending run command
        is cleared. A run already taken goes on with its own copy of the
        configuration.
@@ -227,12 +230,12 @@ the streams' ready and valid outputs are low from the fifth rising edge after
 asserted. After reset the block clears its grid (128 cycles) and waits in
 ``IDLE``.
 
-The 40 ns come from the APB side. The core's reset state is synchronised
-into the APB domain, where a pulse must span two ``apb_clk`` edges and one
-more period for the registers to act, with 10 ns added for the phase of the
-two clocks. After an APB reset the core ignores run commands for 48 ``clk``
-cycles. A command written in the first transfers after the reset is taken
-when that hold ends.
+The four periods come from the APB side. The core's reset state is
+synchronised into the APB domain, where a pulse must span two ``apb_clk``
+edges and one more period for the registers to act, with one period added
+for the phase of the two clocks. At 10 ns that is 40 ns. After an APB reset
+the core ignores run commands for 48 ``clk`` cycles. A command written in the
+first transfers after the reset is taken when that hold ends.
 
 At power-up both resets must be asserted, each for its least time with its
 clock running. The SDC bounds each reset path to the first synchroniser stage
@@ -241,10 +244,14 @@ by 943 ps and checks no hold on it.
 A reset of the block alone can leave a stream's frame open. The next run's
 framing check catches an open input frame. An output frame cut short must be
 caught by the neighbour's own framing check, and the host must then abort
-that next run (see :doc:`specification`). One case is not caught at all, a
-block-only reset after atom ``n`` followed by an ``ATOM_COUNT`` equal to the
-atoms the sender has left. Resetting the atom sender with the block avoids
-it.
+that next run (see :doc:`specification`). Two cases are not caught at all.
+One is a block-only reset after atom ``n`` followed by an ``ATOM_COUNT``
+equal to the atoms the sender has left, which resetting the atom sender with
+the block avoids. The other is a stale ``grid_in`` frame cut short by a reset
+of the FFT unit. The block discards the FFT unit's next frame through its
+last flag too, so a run waiting in ``WAIT`` loses its potential grid and
+stays there until it is aborted. ``STATUS.STALE_GRID`` set while ``STATE``
+stays at ``WAIT`` is the sign.
 
 Clocks
 ------
@@ -796,9 +803,14 @@ final netlists of both runs with no failure.
 In shift (``SIGNOFF_MODE=shift``) ``scan_en`` is held high, every clock gate
 is open, and ``clk`` and ``apb_clk`` both run at 10 ns. Each chain shifts on
 its own clock, so the phase between the two clocks does not matter. In func
-``scan_en`` is held low and must stay low. ``scan_en`` is timed against
-``clk``, and its paths into the APB flops are bounded as a crossing. Capture
-runs in the functional mode, and no separate capture mode is constrained.
+``scan_en`` is held low and must stay low. Both signed-off modes hold
+``scan_en`` constant by case analysis, so no signed-off view and no SDC of
+the hand-off times its switch between the last shift and the capture edge.
+Only the flow's own mode checks it, from placement to routing, which bounds
+every path from ``scan_en`` by 10 ns. The test program must therefore allow
+at least 10 ns between a change of ``scan_en`` and the next capture edge.
+Capture runs in the functional mode, and no separate capture mode is
+constrained.
 
 Limits of the hand-off
 ----------------------

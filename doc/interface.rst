@@ -8,11 +8,11 @@ registers. The number formats and the arithmetic behind the values are in
 Ports
 -----
 
-========================  ===  =====  =======  ==========================================
+========================  ===  =====  =======  ===================================================================
 port                      dir  width  clock    use
-========================  ===  =====  =======  ==========================================
+========================  ===  =====  =======  ===================================================================
 ``clk``                   in   1               core clock, 943 ps
-``rst_n``                 in   1      async    core reset, active low, at least 40 ns
+``rst_n``                 in   1      async    core reset, active low, at least 40 ns and four ``apb_clk`` periods
 ``atom_in_valid``         in   1      clk      atom beat offered
 ``atom_in_ready``         out  1      clk      atom beat taken when both are high
 ``atom_in_data``          in   128    clk      atom beat
@@ -30,24 +30,28 @@ port                      dir  width  clock    use
 ``grid_in_data``          in   128    clk      four grid points, x ascending
 ``grid_in_last``          in   1      clk      beat 1,023
 ``apb_clk``               in   1               APB clock, 10 ns
-``apb_rst_n``             in   1      async    APB reset, active low, at least 30 ns
+``apb_rst_n``             in   1      async    APB reset, active low, at least three ``apb_clk`` periods
 ``apb_paddr``             in   12     apb_clk  byte address
 ``apb_psel``              in   1      apb_clk
 ``apb_penable``           in   1      apb_clk
 ``apb_pwrite``            in   1      apb_clk
 ``apb_pwdata``            in   32     apb_clk
 ``apb_prdata``            out  32     apb_clk
-``apb_pready``            out  1      apb_clk  high in the access phase, no wait states
+``apb_pready``            out  1      apb_clk  high in the access phase, see APB registers
 ``apb_pslverr``           out  1      apb_clk
 ``scan_en``               in   1               scan shift enable
 ``scan_in``               in   20              chain inputs
 ``scan_out``              out  20              chain outputs
-========================  ===  =====  =======  ==========================================
+========================  ===  =====  =======  ===================================================================
 
 Every output is driven by a register. Every input but ``result_ready`` and
-``grid_out_ready`` is registered right behind its buffer. Those two drive the
+``grid_out_ready`` is registered right behind its buffer, and
+``atom_in_valid`` and ``grid_in_valid`` also drive their ready register
+through a gate or two. ``result_ready`` and ``grid_out_ready`` drive the
 select of a two-entry output stage directly, so a beat is taken on every
-cycle in which valid and ready are both high.
+cycle in which valid and ready are both high. ``grid_out_ready`` also closes
+the ``grid_in`` stale window (see Framing) on the edge of the last
+``grid_out`` beat.
 
 Streams
 -------
@@ -56,8 +60,10 @@ All four streams use valid and ready. A beat is transferred on a rising edge
 of ``clk`` where both are high. Once the block offers a beat it keeps it, with
 valid high and the same data, until it is taken, unless the run is aborted or
 the core is reset. A sender may change or withdraw a beat that has not been
-taken. ``atom_in_ready`` and ``grid_in_ready`` may fall and rise again at any
-cycle, independently of valid.
+taken. While the block can take a beat, ``atom_in_ready`` and
+``grid_in_ready`` stay high until a beat is taken, then fall for one cycle
+while that beat's last flag is checked. In ``LOAD`` ``grid_in_ready`` stays
+high until the grid's last beat is taken.
 
 Atom input
 ~~~~~~~~~~
@@ -118,11 +124,23 @@ it should be high, is a framing error on that input stream. The block then:
 ``grid_in`` beats offered before the run's last ``grid_out`` beat has been
 taken, or outside ``UNLOAD``, ``WAIT`` and ``LOAD``, are stale. They are taken
 and discarded through their last flag, and ``STATUS.STALE_GRID`` is set. The
-run in progress is not affected.
+run in progress is not affected. Stale beats offered in ``CLEAR`` are taken
+only from ``IDLE`` on, so that after an abort the sender has the length of
+``CLEAR`` to withdraw the rest of its frame. A stale frame that has begun is
+discarded through its last flag in every step.
 
-A sender that was cut off by a reset of its own is found in the same way: its
-next last flag disagrees with the count, its remaining beats are discarded,
-and the next run starts with the next stream.
+An offer that is withdrawn before it is taken is not a beat. It is neither
+stale nor discarded.
+
+A frame whose first beat is first offered in the cycle at whose end the last
+``grid_out`` beat is taken, or in the cycle before, may be loaded or discarded
+as stale. The FFT unit offers the potential grid from the next cycle on.
+
+A sender that was cut off in a frame of a run by a reset of its own is found
+in the same way: its next last flag disagrees with the count, its remaining
+beats are discarded, and the next run starts with the next stream. A stale
+frame cut short is not found (see the specification, Run control and
+framing).
 
 APB registers
 -------------
@@ -132,6 +150,11 @@ access phase. Addresses are byte addresses, word aligned. A read of an address
 not listed below returns zero with ``apb_pslverr`` high, and a write to it
 changes nothing and sets ``apb_pslverr``. A write to a read-only register
 changes nothing and is answered without ``apb_pslverr``.
+
+Edge ``n`` below is the ``n``-th rising edge of ``apb_clk`` after ``apb_rst_n``
+rises. A transfer whose setup phase ends before edge 3 is answered at edge 3,
+where ``apb_pready`` rises, with wait states until then. Every other transfer
+has none.
 
 =======  ==============  ======  ===========  ===========================================
 offset   name            access  reset        fields
@@ -152,7 +175,8 @@ offset   name            access  reset        fields
 =======  ==============  ======  ===========  ===========================================
 
 A write of ``ATOM_COUNT`` outside 1 to 512 is refused with
-``apb_pslverr`` high, and the register keeps its value.
+``apb_pslverr`` high, and the register keeps its value. The whole 32-bit value
+is compared, so a write with any bit above 9 set is refused.
 
 Writing ``CTRL.RUN`` with no command pending snapshots every configuration
 register, raises a run command and clears ``DONE``, ``FAILED`` and the error
@@ -163,7 +187,8 @@ change only later runs.
 
 Writing ``CTRL.ABORT`` ends the run in progress or a drain, and withdraws a
 pending run command (see the specification). A write with both bits set is an
-abort alone. In ``IDLE`` and in the run's final ``CLEAR`` it does nothing.
+abort alone. In ``IDLE`` and in ``CLEAR``, the run's final one included, it
+ends no run, but still withdraws a pending run command.
 
 ``STATUS`` is a copy of core state, at most a few ``apb_clk`` cycles old:
 
@@ -184,8 +209,14 @@ bits   name                meaning
 
 ``DONE``, ``FAILED``, ``ATOM_FRAMING``, ``GRID_FRAMING``, ``ABORTED`` and
 ``STALE_GRID`` are cleared by a run command and when the run starts. ``DONE``
-is set when a run ends normally, the others when their event happens. After a
-reset of either domain they read zero.
+is set one cycle after the run's last result beat is taken, as its final
+``CLEAR`` begins. The others are set when their event happens. ``STALE_GRID``
+is set by every stale beat taken and discarded, so also by beats of a frame
+that began before the run command. An abort that ends a drain keeps
+``FAILED`` and the framing bit and does not set ``ABORTED``.
+
+After a reset of either domain the flags read zero. An event before edge 3
+after ``apb_rst_n`` rises may leave its flag clear. Later events set it.
 
 ``PROGRESS`` is present from release 1.2; in release 1.1 offset 0x00C is
 unmapped. It tells how far the current or last run got, and like ``STATE``
@@ -228,7 +259,11 @@ Ordering where requests meet
 * APB writes during a run: the run uses the snapshot of its run command.
 * A run command during a run or a drain: it stays pending and starts the
   next run from ``IDLE``. A second one while it is pending is ignored.
-* An abort and a run command together: the abort alone.
+* An abort and a run command together, in one write or seen by the core in
+  the same cycle in ``IDLE``: the abort alone, and no run starts.
+* An abort written just after a run command, before the core has taken it:
+  the command is withdrawn, or the run starts and is aborted with ``FAILED``
+  and ``ABORTED``. Which one happens depends on when the core sees the two.
 * A read and a write of one grid word in flight: the read takes the newest
   pending update (the accumulate loop in the specification). The result is
   the same as if the points were updated one after the other.

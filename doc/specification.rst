@@ -162,6 +162,13 @@ both phases and driven by a fixed program of (lane, output, coefficient,
 operand) steps. Three lanes give 108 products in 36 cycles, against 76 in
 gather and 32 in spread.
 
+Forming ``T6`` and ``T10`` at the start of ``SPREAD`` holds up the second
+atom. The atom port takes the first atom at once and no other until the
+tables are formed. With ``atom_in_valid`` held high, the second atom's beat 0
+is taken 1,233 cycles after the edge where the core takes the run command and
+``STATE`` leaves ``IDLE`` (RTL simulation), and the port waits no longer than
+that for the tables. The 36-cycle throughput holds for each further atom.
+
 Atom store
 ----------
 
@@ -451,6 +458,14 @@ pins. The layout places a copy of each
 top clock gate, with the same enable, in every part of the spine that holds
 its registers, which changes no function (see :doc:`floorplan`).
 
+The top's own logic has four gated clocks (transform, stream, reduce and
+grid), each enabled in the steps that use it. After an abort or a framing
+error each also runs on the edge that flushes the pipelines and on one edge
+more. A port can hand over a beat on the flush edge, and the registers that
+record that handover (``results_done``, ``slot_release``, ``unload_done`` and
+the result event register) must clear before their clock stops, so that
+nothing set in one run is left set in the next.
+
 A reset of the core domain alone clears the sequencer to ``CLEAR``, empties
 every stream and pipeline and discards the run in progress and any run
 command not yet taken. The APB registers keep their values. A reset of the
@@ -460,12 +475,13 @@ configuration.
 
 Minimum reset lengths:
 
-* ``rst_n`` must stay low for at least 40 ns. The core reset state is
-  synchronised into the APB domain, where it clears a pending run command
-  and the status copy. A pulse must span two rising ``apb_clk`` edges to be
-  seen by that synchroniser: 20 ns, plus one 10 ns period for the APB side to
-  act on it, plus 10 ns of margin for the arbitrary phase of the two clocks.
-  This is far longer than the core's own four register stages.
+* ``rst_n`` must stay low for at least 40 ns and at least four ``apb_clk``
+  periods. The core reset state is synchronised into the APB domain, where
+  it clears a pending run command and the status copy. A pulse must span two
+  rising ``apb_clk`` edges to be seen by that synchroniser, two periods, plus
+  one period for the APB side to act on it and one more of margin for the
+  arbitrary phase of the two clocks. This is far longer than the core's own
+  four register stages.
 * ``apb_rst_n`` must stay low for at least three ``apb_clk`` periods, two for
   its synchroniser and one for the registers behind it. The core samples the
   APB side's reset state, which is at least one ``apb_clk`` period wide, far
@@ -490,7 +506,10 @@ agree and no command is seen. While the APB side is in reset, and for 48
 ``clk`` cycles after the core sees that reset end, the core's toggles sit at
 zero, the APB side's reset value. A command written in the first APB
 transfers after that reset therefore toggles away from zero and is taken as
-soon as the hold ends. A pending command is discarded by either reset.
+soon as the hold ends. A pending command is discarded by either reset. The
+hold keeps back only the command toggles. The ``STATUS`` run flags in the core
+are cleared while it sees the APB reset itself, and events in the hold set
+them as usual.
 
 Each stream carries a last flag, which marks the final beat of the run on that
 stream: beat 1 of the last atom on ``atom_in``, beat 4 of the last result on
@@ -514,8 +533,10 @@ falls, any output beat on offer is withdrawn, packet issue stops, the engines
 drop their work (in-flight grid writes included) as ``ctl_phase`` changes, the
 grid is cleared and the sequencer returns to ``IDLE``, reporting the aborted
 run. ``ABORT`` also ends a drain and withdraws a pending run command. A write
-with both ``RUN`` and ``ABORT`` set is taken as ``ABORT`` alone. In the final
-``CLEAR`` and in ``IDLE`` an abort does nothing.
+with both ``RUN`` and ``ABORT`` set is taken as ``ABORT`` alone. In ``IDLE``
+and in ``CLEAR``, the run's final one included, an abort ends no run, but
+still withdraws a pending run command. In ``IDLE`` an abort that the core sees
+in the same cycle as a run command wins, and no run starts.
 
 An abort or a core reset leaves the neighbours' frames open. An input stream
 left open is caught by the framing check of the next run, as above. An output
@@ -524,11 +545,17 @@ neighbour by the next run's beats, so the neighbour's own framing check sees
 the error, and the host must abort that next run too. Adding a way to close an
 output frame would need a port that the plan does not have.
 
-One case is not caught. If the block alone is reset after atom ``n`` of a run
-and software then sets ``ATOM_COUNT`` to exactly the number of atoms the
+Two cases are not caught. If the block alone is reset after atom ``n`` of a
+run and software then sets ``ATOM_COUNT`` to exactly the number of atoms the
 sender has left, the old atoms' last flag falls where the new count expects
 it, and they are taken as the new run. A first-beat flag or a run tag on
 ``atom_in`` would catch it.
+
+The other case is a stale ``grid_in`` frame that its sender cuts short by a
+reset of its own. The block goes on discarding through the next last flag,
+so it discards the sender's next frame as well. A run waiting in ``WAIT``
+then loses its potential grid and stays in ``WAIT`` until it is aborted. Its
+sign is ``STATUS.STALE_GRID`` set while ``STATE`` stays at ``WAIT``.
 
 Progress count
 --------------

@@ -92,27 +92,6 @@ early_pme_mesh() {
   signoff run signoff/pme_mesh.toml --early build/pme_mesh/synth.v -j 2 --out build/signoff/ci-early-pme_mesh
 }
 
-# Release 1.2's ECO: the patched copy, its synthesis and the cones that the
-# ECO copies, then the copy's bench and coverage
-progress_patch() {
-  make progress-patch LEVEL=pme_mesh THREADS=2 -o build/cells/cells.hash -o build/pme_mesh/synth.v
-}
-
-# A base netlist with a register that the patched one lacks must stop the ECO
-progress_patch_inject() {
-  local broken=build/ci/progress_base_broken.v
-  awk '/DFFHQNx1_ASAP7_75t_L .u_apb_regs.atom_count.0./ {skip = 1} !skip {print} skip && /\);/ {skip = 0}' \
-    build/pme_mesh/synth.v > "$broken"
-  cmp -s "$broken" build/pme_mesh/synth.v && { echo "inject edit did not apply"; return 1; }
-  must_fail python3 eco/cones.py --base "$broken" --patched build/pme_mesh_progress/synth.v --top pme_mesh \
-    --block rtl/engine/grid_engine.sv --scan-master SDFHx1_ASAP7_75t_L --out build/ci/progress_broken.json
-}
-
-signoff_progress() {
-  signoff run signoff/pme_mesh_progress.toml --only lock,design,bench,coverage -j 2 \
-    --out build/signoff/ci-pme_mesh_progress
-}
-
 signoff_pme_mesh() {
   signoff run signoff/pme_mesh.toml --only lock,design,bench,mutants,coverage -j 6 \
     --out build/signoff/ci-pme_mesh
@@ -194,10 +173,9 @@ set -m
 
 if ((cells_built)); then
   start_lane partition flow_grid_engine early_grid_engine
-  start_lane top synth_pme_mesh early_pme_mesh progress_patch progress_patch_inject signoff_progress
+  start_lane top synth_pme_mesh early_pme_mesh
 else
-  for name in flow_grid_engine early_grid_engine synth_pme_mesh early_pme_mesh progress_patch \
-      progress_patch_inject signoff_progress; do
+  for name in flow_grid_engine early_grid_engine synth_pme_mesh early_pme_mesh; do
     report "$name" FAIL 0 "not run, after the failure of cells"
   done
 fi

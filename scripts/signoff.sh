@@ -73,37 +73,17 @@ step pme_mesh_cts make cts LEVEL=pme_mesh THREADS=8
 collect grid_engine_signoff
 step pme_mesh_gds make gds LEVEL=pme_mesh THREADS=8
 step bump_points python3 scripts/bump_sources.py build/pme_mesh/final.def signoff/pme_mesh.toml --check
-
-# release 1.2: the ECO on the rebuilt top, alone, since its routes take about
-# 30 GB; then the two tops' signoff runs side by side, 7 jobs each (about 15
-# GB each at their peak), which saves about an hour against one after the
-# other
-step progress_base make progress-base LEVEL=pme_mesh
-step progress_gds make progress LEVEL=pme_mesh THREADS=8
-step progress_bump_points python3 scripts/bump_sources.py build/pme_mesh_progress/final.def \
-  signoff/pme_mesh_progress.toml --check
-step progress_except python3 eco/frozen_except.py --check build/pme_mesh_progress signoff/pme_mesh_progress.toml
-background pme_mesh_signoff signoff run signoff/pme_mesh.toml -j 7 --record --out build/signoff/pme_mesh
-background progress_signoff signoff run signoff/pme_mesh_progress.toml -j 7 --record --out build/signoff/pme_mesh_progress
-collect pme_mesh_signoff
-collect progress_signoff
+step pme_mesh_signoff signoff run signoff/pme_mesh.toml -j 8 --record --out build/signoff/pme_mesh
 
 # own checks on the final databases and netlists
 step scan_shift_grid_engine make scan-shift LEVEL=grid_engine CHECK_STAGE=final
 step scan_shift_pme_mesh make scan-shift LEVEL=pme_mesh CHECK_STAGE=final
-step scan_shift_progress python3 scripts/scan_shift.py build/pme_mesh_progress/final.v build/grid_engine/final.v \
-  --out build/scan/pme_mesh_progress_final
 step figures_grid_engine make figures LEVEL=grid_engine CHECK_STAGE=final
 step figures_pme_mesh make figures LEVEL=pme_mesh CHECK_STAGE=final
-step figures_progress python3 scripts/level_figures.py build/pme_mesh_progress/final.def
 step flat_timing make flat-timing
-step flat_timing_progress make flat-timing TOP_SIGNOFF=pme_mesh_progress
 step power_windows make power-windows
-step power_windows_progress make power-windows TOP_SIGNOFF=pme_mesh_progress
 step ir_sum make ir-sum
-step ir_sum_progress make ir-sum TOP_SIGNOFF=pme_mesh_progress
 step xcheck make xcheck
-step xcheck_progress scripts/xcheck.sh --design build/pme_mesh_progress/src/design.json --out build/xcheck/progress
 
 echo
 if ((failed > 0)); then

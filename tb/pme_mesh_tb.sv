@@ -363,6 +363,23 @@ module pme_mesh_tb;
   int stale_baseline = 0;
   int last_progress_cycle = 0;
 
+  // Offer patterns of the two input senders
+  typedef enum int {
+    OFFER_ANY,
+    OFFER_EVEN,
+    OFFER_FOLLOW
+  } offer_t;
+
+  // OFFER_EVEN offers on even cycles only and withdraws the beat on the odd
+  // cycle between. OFFER_FOLLOW drives valid from ready of the cycle before.
+  function automatic bit offer_allowed(offer_t pattern, logic ready);
+    case (pattern)
+      OFFER_EVEN:   return cycle % 2 == 0;
+      OFFER_FOLLOW: return ready === 1'b1;
+      default:      return 1'b1;
+    endcase
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Atom sender
 
@@ -373,6 +390,7 @@ module pme_mesh_tb;
   int     atom_transfer_count = 0;
   // The sender pauses once this many beats have been taken, -1 never.
   int     atom_stop_at = -1;
+  offer_t atom_offer = OFFER_ANY;
   bit     atom_record = 1'b0;
   int atom_transfer_cycle [$];
   real    atom_transfer_time [$];
@@ -420,7 +438,8 @@ module pme_mesh_tb;
     end
 
     if (atom_queue.size() != 0 && random_below(100) >= atom_gap_percent
-        && !(atom_stop_at >= 0 && atom_transfer_count >= atom_stop_at)) begin
+        && !(atom_stop_at >= 0 && atom_transfer_count >= atom_stop_at)
+        && offer_allowed(atom_offer, atom_in_ready)) begin
       atom_in_valid <= 1'b1;
       atom_in_data <= atom_queue[0].data;
       atom_in_last <= atom_queue[0].last;
@@ -459,6 +478,14 @@ module pme_mesh_tb;
   bit     grid_in_stream_stale = 1'b0;
   bit     grid_in_stream_offered = 1'b0;
   int     grid_in_stop_at = -1;
+  offer_t grid_in_offer = OFFER_ANY;
+  // One beat offered for a single cycle and then withdrawn, with no stream
+  // queued. It is no beat and must change nothing.
+  bit     grid_in_brief_request = 1'b0;
+  bit     grid_in_brief_live = 1'b0;
+  // Set when the FFT unit is told of an abort: it withdraws its offer as soon
+  // as the block stops taking it and sends no more of that frame.
+  bit     grid_in_withdraw_on_stall = 1'b0;
 
   function automatic void push_potential(int slot, int beats, int last_beat);
     beat_t beat;
@@ -470,7 +497,10 @@ module pme_mesh_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (grid_in_valid && grid_in_ready) begin
+    if (grid_in_valid && grid_in_ready && grid_in_brief_live) begin
+      report_error("grid_in beat offered for one cycle was taken, the test needs grid_in_ready low there");
+    end
+    if (grid_in_valid && grid_in_ready && !grid_in_brief_live) begin
       if (!rst_n && discard_countdown == 0) begin
         report_error("grid_in beat taken while rst_n is low");
       end
@@ -497,6 +527,10 @@ module pme_mesh_tb;
       end
     end
 
+    if (grid_in_withdraw_on_stall && grid_in_valid && !grid_in_ready) begin
+      grid_in_flush_request = 1'b1;
+      grid_in_withdraw_on_stall = 1'b0;
+    end
     if (grid_in_flush_request) begin
       grid_in_queue.delete();
       grid_in_stream_offered = 1'b0;
@@ -522,13 +556,21 @@ module pme_mesh_tb;
       fft_countdown--;
     end
 
+    grid_in_brief_live = 1'b0;
     if (grid_in_hold > 0) begin
       grid_in_hold--;
       grid_in_valid <= 1'b0;
       grid_in_data <= random128();
       grid_in_last <= 1'b0;
+    end else if (grid_in_brief_request && grid_in_queue.size() == 0) begin
+      grid_in_valid <= 1'b1;
+      grid_in_data <= random128();
+      grid_in_last <= 1'b0;
+      grid_in_brief_live = 1'b1;
+      grid_in_brief_request = 1'b0;
     end else if (grid_in_queue.size() != 0 && random_below(100) >= grid_in_gap_percent
-                 && !(grid_in_stop_at >= 0 && grid_in_transfer_count >= grid_in_stop_at)) begin
+                 && !(grid_in_stop_at >= 0 && grid_in_transfer_count >= grid_in_stop_at)
+                 && offer_allowed(grid_in_offer, grid_in_ready)) begin
       grid_in_valid <= 1'b1;
       grid_in_data <= grid_in_queue[0].data;
       grid_in_last <= grid_in_queue[0].last;
@@ -554,6 +596,8 @@ module pme_mesh_tb;
   int     gridout_stall_max = 1;
   int     gridout_stall_left = 0;
   bit     gridout_force_low = 1'b0;
+  // grid_out_ready stays low while this beat is on offer, -1 never.
+  int     gridout_stop_at = -1;
   int gridout_first_cycle = 0;
   int gridout_last_cycle = 0;
 
@@ -603,7 +647,7 @@ module pme_mesh_tb;
       end
     end
 
-    if (gridout_force_low) begin
+    if (gridout_force_low || (gridout_stop_at >= 0 && gridout_index >= gridout_stop_at)) begin
       grid_out_ready <= 1'b0;
     end else if (gridout_stall_left > 0) begin
       gridout_stall_left--;
@@ -702,6 +746,298 @@ module pme_mesh_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Progress model
+
+  // ATOMS and RESULTS as the ports show them, counted by the rules of the
+  // specification, with a short history, so that a PROGRESS read can be
+  // matched with the copy that it may have been given. That copy is a few
+  // apb_clk cycles old, and right after an APB reset as old as the reset.
+  localparam real PROGRESS_AGE_NS = 80.0;
+  localparam real PROGRESS_HISTORY_NS = 2000.0;
+  localparam int  ABORT_CYCLES = 40;
+
+  typedef enum int {
+    ATOMS_IDLE,
+    ATOMS_COUNTING,
+    ATOMS_DRAINING
+  } atom_phase_t;
+
+  int          progress_atoms = 0;
+  int          progress_results = 0;
+  int          progress_next_count = ATOM_COUNT_RESET;
+  int          progress_count = ATOM_COUNT_RESET;
+  int          progress_beat = 0;
+  int          progress_result_beats = 0;
+  atom_phase_t progress_phase = ATOMS_IDLE;
+  // A run is active from its first atom beat, or from a STATUS read that
+  // shows it has started, until it ends. A command given while no run is
+  // active may be taken at any moment, so zero is then right as well.
+  bit          progress_active = 1'b0;
+  bit          progress_pending = 1'b0;
+  bit          progress_zero_ok = 1'b0;
+  bit          progress_minus_ok = 1'b0;
+  real         progress_start_time = 0.0;
+  real         progress_end_time = 0.0;
+  int          progress_abort_countdown = 0;
+  real         progress_abort_time = 0.0;
+  real         progress_beat_time = 0.0;
+  bit          progress_beat_counted = 1'b0;
+
+  // Each entry holds {one less allowed, zero allowed, PROGRESS}.
+  real         history_time [$];
+  logic [33:0] history_entry [$];
+
+  int  progress_reads = 0;
+  real progress_oldest_ns = 0.0;
+
+  // apb_clk edges and reset pin changes, numbered as the specification does
+  int  apb_edge_count = 0;
+  real apb_edge_time = 0.0;
+  int  apb_rise_edge = 0;
+  real apb_rise_time = 0.0;
+  real apb_fall_time = 0.0;
+  int  core_fall_edge = -100;
+  real core_fall_time = 0.0;
+
+  function automatic void progress_note();
+    real cut;
+    history_time.push_back($realtime);
+    history_entry.push_back({progress_minus_ok, progress_zero_ok, progress_word(progress_atoms, progress_results)});
+    cut = $realtime - PROGRESS_HISTORY_NS;
+    if ((!apb_rst_n || apb_rise_time > cut) && apb_fall_time - PROGRESS_AGE_NS < cut) begin
+      cut = apb_fall_time - PROGRESS_AGE_NS;
+    end
+    while (history_time.size() > 1 && history_time[1] < cut) begin
+      void'(history_time.pop_front());
+      void'(history_entry.pop_front());
+    end
+  endfunction
+
+  // The core took a run command, so both counts clear.
+  function automatic void progress_start();
+    progress_phase = ATOMS_COUNTING;
+    progress_beat = 0;
+    progress_count = progress_next_count;
+    progress_atoms = 0;
+    progress_results = 0;
+    progress_result_beats = 0;
+    progress_active = 1'b1;
+    progress_pending = 1'b0;
+    progress_zero_ok = 1'b0;
+    progress_minus_ok = 1'b0;
+    progress_beat_counted = 1'b0;
+    progress_start_time = $realtime;
+    progress_note();
+  endfunction
+
+  function automatic void progress_end();
+    progress_active = 1'b0;
+    progress_end_time = $realtime;
+    if (progress_pending) begin
+      progress_pending = 1'b0;
+      progress_zero_ok = 1'b1;
+    end
+    progress_note();
+  endfunction
+
+  // An early last flag ends the run at that beat, a missing one drains the
+  // stream through its next last flag, and neither beat is counted.
+  function automatic void progress_atom_beat(logic last);
+    if (progress_phase == ATOMS_IDLE) begin
+      progress_start();
+    end
+    progress_beat_time = $realtime;
+    progress_beat_counted = 1'b0;
+    if (progress_phase == ATOMS_DRAINING) begin
+      if (last) begin
+        progress_phase = ATOMS_IDLE;
+        progress_end();
+      end
+    end else if (last !== (progress_beat == 2 * progress_count - 1)) begin
+      if (last) begin
+        progress_phase = ATOMS_IDLE;
+        progress_end();
+      end else begin
+        progress_phase = ATOMS_DRAINING;
+      end
+    end else begin
+      if (progress_beat % 2 == 1) begin
+        progress_atoms++;
+        progress_beat_counted = 1'b1;
+        progress_note();
+      end
+      if (last) begin
+        progress_phase = ATOMS_IDLE;
+      end
+      progress_beat++;
+    end
+  endfunction
+
+  function automatic void progress_result_beat(logic last);
+    progress_result_beats++;
+    if (progress_result_beats % RESULT_BEATS == 0) begin
+      progress_results++;
+      progress_note();
+    end
+    if (last === 1'b1) begin
+      progress_end();
+    end
+  endfunction
+
+  // CTRL writes, as the APB master saw them answered
+  function automatic void progress_control(logic [31:0] command, real setup_time);
+    if (command & CTRL_ABORT) begin
+      if (progress_active) begin
+        progress_abort_countdown = ABORT_CYCLES;
+        progress_abort_time = setup_time;
+      end
+    end else if (command & CTRL_RUN) begin
+      // The core may take a command and start its run before the master
+      // has seen the write answered. That run does not leave it pending.
+      if (progress_active && progress_start_time < setup_time) begin
+        progress_pending = 1'b1;
+      end else if (!progress_active && !progress_zero_ok) begin
+        progress_zero_ok = 1'b1;
+        progress_note();
+      end
+    end
+  endfunction
+
+  // The beat taken in the cycle before the abort takes effect is dropped, so
+  // ATOMS may be one less when that beat was a beat 1.
+  function automatic void progress_abort_end();
+    if (!progress_active) begin
+      return;
+    end
+    progress_minus_ok = progress_beat_counted && progress_beat_time >= progress_abort_time;
+    progress_phase = ATOMS_IDLE;
+    progress_pending = 1'b0;
+    progress_end();
+  endfunction
+
+  // STATUS tells when a run with no atom beat yet has started, and when a
+  // run that failed on grid_in has ended. Right after an APB reset the copy
+  // may be older than the run, so it is not used then.
+  function automatic void progress_status(logic [2:0] state, real answered, real apb_rise);
+    if (answered < apb_rise + PROGRESS_AGE_NS) begin
+      return;
+    end
+    if (progress_active && progress_phase == ATOMS_IDLE && state == STATE_IDLE
+        && answered > progress_start_time + PROGRESS_AGE_NS) begin
+      progress_phase = ATOMS_IDLE;
+      progress_end();
+    end else if (!progress_active && progress_zero_ok && state == STATE_SPREAD
+                 && answered > progress_end_time + PROGRESS_AGE_NS) begin
+      progress_start();
+    end
+  endfunction
+
+  initial begin
+    progress_note();
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (atom_in_valid && atom_in_ready) begin
+        progress_atom_beat(atom_in_last);
+      end
+      if (result_valid && result_ready && !power_up) begin
+        progress_result_beat(result_last);
+      end
+      if (progress_abort_countdown > 0) begin
+        progress_abort_countdown--;
+        if (progress_abort_countdown == 0) begin
+          progress_abort_end();
+        end
+      end
+    end
+  end
+
+  // A core reset clears both counters and discards a pending command.
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+    core_fall_edge = apb_edge_count;
+    progress_atoms = 0;
+    progress_results = 0;
+    progress_phase = ATOMS_IDLE;
+    progress_active = 1'b0;
+    progress_pending = 1'b0;
+    progress_zero_ok = 1'b0;
+    progress_minus_ok = 1'b0;
+    progress_abort_countdown = 0;
+    progress_note();
+  end
+
+  always @(negedge apb_rst_n) begin
+    apb_fall_time = $realtime;
+    progress_pending = 1'b0;
+  end
+
+  always @(posedge apb_rst_n) begin
+    apb_rise_time = $realtime;
+    apb_rise_edge = apb_edge_count;
+  end
+
+  always @(posedge apb_clk) begin
+    apb_edge_count++;
+    apb_edge_time = $realtime;
+  end
+
+  // A PROGRESS read, against the counts of the time its copy may come from.
+  // A read answered at edge 3 after apb_rst_n rises must read zero, and from
+  // edge 5 after rst_n falls no count from before that reset may appear.
+  function automatic void check_progress(logic [31:0] value, int after_apb, int after_core, real answered,
+                                         real apb_fall, real apb_rise, real core_fall, string what);
+    real oldest;
+    real age;
+    bit extended;
+    bit matched;
+    logic [33:0] entry;
+    progress_reads++;
+    if ((value & PROGRESS_UNUSED) != 0) begin
+      report_error($sformatf("%s: PROGRESS reads %h, outside its fields", what, value));
+    end
+    if (after_apb <= 3) begin
+      if (value !== 32'h0) begin
+        report_error($sformatf("%s: PROGRESS answered at apb_clk edge %0d after apb_rst_n rose reads %s, expected zero",
+                               what, after_apb, progress_text(value)));
+      end
+      return;
+    end
+    oldest = answered - PROGRESS_AGE_NS;
+    extended = 1'b0;
+    if (apb_rise > oldest && apb_fall < oldest) begin
+      oldest = apb_fall;
+      extended = 1'b1;
+    end
+    if (after_core >= 5 && core_fall > oldest) begin
+      oldest = core_fall;
+    end
+    matched = 1'b0;
+    for (int index = history_time.size() - 1; index >= 0 && !matched; index--) begin
+      if (history_time[index] <= answered) begin
+        entry = history_entry[index];
+        if (value == entry[31:0] || (entry[32] && value == 0)
+            || (entry[33] && entry[9:0] != 0 && value == entry[31:0] - 1)) begin
+          matched = 1'b1;
+          age = (index + 1 < history_time.size()) ? answered - history_time[index + 1] : 0.0;
+          if (!extended && age > progress_oldest_ns) begin
+            progress_oldest_ns = age;
+          end
+        end
+      end
+      if (history_time[index] <= oldest) begin
+        break;
+      end
+    end
+    if (!matched) begin
+      report_error($sformatf("%s: PROGRESS reads %s, the ports give %s (edge %0d after apb_rst_n rose, %0d after rst_n fell)",
+                             what, progress_text(value), progress_text(progress_word(progress_atoms, progress_results)),
+                             after_apb, after_core));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Reset and abort clean-up
 
   // Beats may still cross for a few cycles after a reset or an abort, while
@@ -739,6 +1075,7 @@ module pme_mesh_tb;
   logic         previous_result_ready = 1'b0;
   logic [127:0] previous_result_data = '0;
   logic         previous_result_last = 1'b0;
+  int           quiet_error_cycle = -1000;
 
   always @(posedge clk) begin
     if (!withdraw_allowed) begin
@@ -775,12 +1112,18 @@ module pme_mesh_tb;
       end
     end
 
-    // grid_in_ready may rise to discard stale potential beats on offer.
+    // grid_in_ready may rise to discard stale potential beats on offer. A
+    // violation is reported again only after 64 clean cycles, so that an
+    // output that stays or toggles high does not crowd the later errors out
+    // of the printed list.
     if (core_quiet && discard_countdown == 0
         && (atom_in_ready !== 1'b0 || (grid_in_ready !== 1'b0 && !(grid_in_queue.size() != 0 && rst_n))
             || result_valid !== 1'b0 || grid_out_valid !== 1'b0)) begin
-      report_error($sformatf("output active while the block must be quiet: atom_in_ready %b grid_in_ready %b result_valid %b grid_out_valid %b",
-                             atom_in_ready, grid_in_ready, result_valid, grid_out_valid));
+      if (cycle - quiet_error_cycle > 64) begin
+        report_error($sformatf("output active while the block must be quiet: atom_in_ready %b grid_in_ready %b result_valid %b grid_out_valid %b",
+                               atom_in_ready, grid_in_ready, result_valid, grid_out_valid));
+      end
+      quiet_error_cycle = cycle;
     end
   end
 
@@ -818,7 +1161,8 @@ module pme_mesh_tb;
     CHECK_NONE,
     CHECK_OK,
     CHECK_STATUS,
-    CHECK_VALUE
+    CHECK_VALUE,
+    CHECK_PROGRESS
   } apb_check_t;
 
   bit          request_write;
@@ -834,6 +1178,10 @@ module pme_mesh_tb;
   bit          answer_error;
   bit          answer_responded;
   bit          answer_reset_seen;
+  // apb_clk edges from the last apb_rst_n rise and rst_n fall to the edge
+  // that answered
+  int          answer_after_apb;
+  int          answer_after_core;
 
   task automatic apb_request(bit write, logic [11:0] address, logic [31:0] data, apb_check_t check,
                              string what = "");
@@ -868,6 +1216,11 @@ module pme_mesh_tb;
     string kind;
     logic ready;
     bit settling;
+    real setup_time;
+    real answered;
+    real apb_fall;
+    real apb_rise;
+    real core_fall;
     forever begin
       while (apb_answers == apb_requests) begin
         @(apb_request_posted);
@@ -882,6 +1235,7 @@ module pme_mesh_tb;
       apb_pwdata = request_write ? request_data : random32();
       answer_reset_seen = !apb_rst_n;
       settling = apb_settle > 0;
+      setup_time = $realtime;
       @(posedge apb_clk);
       #(APB_DRIVE_DELAY);
       apb_penable = 1'b1;
@@ -897,6 +1251,14 @@ module pme_mesh_tb;
         ready = apb_pready;
         answer_data = apb_prdata;
         answer_error = apb_pslverr;
+        if (ready === 1'b1) begin
+          answer_after_apb = apb_edge_count - apb_rise_edge;
+          answer_after_core = apb_edge_count - core_fall_edge;
+          answered = apb_edge_time;
+          apb_fall = apb_fall_time;
+          apb_rise = apb_rise_time;
+          core_fall = core_fall_time;
+        end
         @(posedge apb_clk);
         if (ready === 1'b1) begin
           answer_responded = 1'b1;
@@ -932,6 +1294,22 @@ module pme_mesh_tb;
         report_error($sformatf("%s: register 0x%03h reads %h, expected %h", request_what, request_address,
                                answer_data, request_data));
       end
+      if (request_check == CHECK_PROGRESS && answer_data !== request_data) begin
+        report_error($sformatf("%s: PROGRESS reads %s, expected %s", request_what, progress_text(answer_data),
+                               progress_text(request_data)));
+      end
+
+      // progress model
+      if (answer_responded && !answer_error && request_write && request_address == ADDR_CTRL) begin
+        progress_control(request_data, setup_time);
+      end
+      if (answer_responded && request_check == CHECK_STATUS) begin
+        progress_status(answer_data[2:0], answered, apb_rise);
+      end
+      if (answer_responded && request_check != CHECK_NONE && !request_write && request_address == ADDR_PROGRESS) begin
+        check_progress(answer_data, answer_after_apb, answer_after_core, answered, apb_fall, apb_rise, core_fall,
+                       request_what);
+      end
       apb_answers++;
       -> apb_answer_posted;
     end
@@ -948,6 +1326,15 @@ module pme_mesh_tb;
 
   task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
     apb_request(1'b0, address, expected, CHECK_VALUE, what);
+  endtask
+
+  task automatic read_progress(output logic [31:0] value, input string what);
+    apb_request(1'b0, ADDR_PROGRESS, '0, CHECK_OK, what);
+    value = answer_data;
+  endtask
+
+  task automatic expect_progress(int atoms, int results, string what);
+    apb_request(1'b0, ADDR_PROGRESS, progress_word(atoms, results), CHECK_PROGRESS, what);
   endtask
 
   task automatic write_config(int slot);
@@ -1075,6 +1462,7 @@ module pme_mesh_tb;
     end
     gridout_plan.push_back(slot);
     result_plan.push_back(slot);
+    progress_next_count = atom_count[slot];
     withdraw_allowed = 1'b0;
     core_quiet = 1'b0;
     atom_window_open = 1'b1;
@@ -1100,6 +1488,44 @@ module pme_mesh_tb;
     runs_checked++;
   endtask
 
+  // A run that hangs is reported, aborted and cleaned up, so that the test
+  // goes on to its later checks. The limit is several times a run at full
+  // rate, and far below the bench's watchdog.
+  function automatic int hang_limit(int slot);
+    return 12000 + 200 * atom_count[slot];
+  endfunction
+
+  task automatic end_hung_run(string what);
+    logic [31:0] status;
+    read_status(status);
+    report_error($sformatf("%s: run not complete, STATUS reads %s (%s)", what, status_text(status), stream_state()));
+    abort_run();
+    `WAIT_FOR(discard_countdown == 0, 100, "abort clean-up")
+    wait_idle(status, what);
+    atom_flush_request = 1'b1;
+    grid_in_flush_request = 1'b1;
+    result_stop_at = -1;
+    gridout_stop_at = -1;
+    atom_stop_at = -1;
+    repeat (2) @(posedge clk);
+    core_quiet = 1'b0;
+  endtask
+
+  task automatic finish_run(int slot, string what);
+    int waited;
+    waited = 0;
+    while ((result_plan.size() != 0 || gridout_plan.size() != 0) && waited < hang_limit(slot)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (result_plan.size() != 0 || gridout_plan.size() != 0) begin
+      end_hung_run(what);
+    end else begin
+      wait_run_end(END_DONE, what);
+      runs_checked++;
+    end
+  endtask
+
   // Expectations of a run that ended early
   task automatic drop_expectations();
     gridout_plan.delete();
@@ -1111,6 +1537,8 @@ module pme_mesh_tb;
   task automatic steady_streams();
     atom_gap_percent = 0;
     grid_in_gap_percent = 0;
+    atom_offer = OFFER_ANY;
+    grid_in_offer = OFFER_ANY;
     gridout_ready_percent = 100;
     gridout_stall_per_mille = 0;
     gridout_force_low = 1'b0;
@@ -1188,6 +1616,21 @@ module pme_mesh_tb;
     end
   endtask
 
+  // Four reads while a count moves. Each must match the ports, and the last
+  // must be ahead of the first.
+  task automatic watch_progress(bit results, string what);
+    logic [31:0] first;
+    logic [31:0] value;
+    read_progress(first, what);
+    repeat (3) begin
+      read_progress(value, what);
+    end
+    if ((results ? value[25:16] <= first[25:16] : value[9:0] <= first[9:0])) begin
+      report_error($sformatf("%s: PROGRESS went from %s to %s over four reads", what, progress_text(first),
+                             progress_text(value)));
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Test: full workload at full rate
 
@@ -1217,18 +1660,28 @@ module pme_mesh_tb;
     grid_in_start = grid_in_transfer_count;
     start_run(0);
 
-    // STATUS in each step
+    // STATUS and PROGRESS in each step. APB reads leave the core alone, so
+    // the figures below do not move.
     `WAIT_FOR(atom_transfer_count >= count, run_limit(0), "the middle of SPREAD")
     expect_state(STATE_SPREAD, "during SPREAD");
+    watch_progress(1'b0, "workload, atoms arriving");
+    `WAIT_FOR(atom_transfer_count >= 2 * count, run_limit(0), "the last atom")
+    repeat (200) @(posedge clk);
+    expect_state(STATE_SPREAD, "at the end of SPREAD");
+    expect_progress(count, 0, "workload, end of SPREAD");
     `WAIT_FOR(gridout_index >= 400, run_limit(0), "the middle of UNLOAD")
     expect_state(STATE_UNLOAD, "during UNLOAD");
+    expect_progress(count, 0, "workload, UNLOAD");
     `WAIT_FOR(gridout_grids_done >= 1, run_limit(0), "the end of UNLOAD")
     repeat (150) @(posedge clk);
     expect_state(STATE_WAIT, "during WAIT");
+    expect_progress(count, 0, "workload, WAIT");
     `WAIT_FOR(grid_in_transfer_count >= grid_in_start + 300, run_limit(0), "the middle of LOAD")
     expect_state(STATE_LOAD, "during LOAD");
+    expect_progress(count, 0, "workload, LOAD");
     `WAIT_FOR(result_beat_count >= RESULT_BEATS * count / 2, run_limit(0), "the middle of GATHER")
     expect_state(STATE_GATHER, "during GATHER");
+    watch_progress(1'b1, "workload, results leaving");
 
     wait_results(0, "workload");
     wait_run_end(END_DONE, "workload");
@@ -1270,6 +1723,7 @@ module pme_mesh_tb;
     if (status[2:0] != STATE_IDLE || !flags_match(status, END_DONE)) begin
       report_error($sformatf("after the idle window STATUS reads %s", status_text(status)));
     end
+    expect_progress(count, count, "workload, after the run");
 
     // Reference run for the spread rate. Atoms are taken twice as fast as the
     // engines spread them, and SPREAD also holds the table setup and the
@@ -1296,6 +1750,7 @@ module pme_mesh_tb;
                        real'(gather_step - reference_gather_step) / real'(count - reference_count)));
       end
     end
+    expect_progress(reference_count, reference_count, "reference run");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1333,6 +1788,18 @@ module pme_mesh_tb;
     wait_results(1, "result stall");
     wait_run_end(END_DONE, "result stall");
     runs_checked++;
+
+    // senders that withdraw beats in a fixed rhythm
+    write_config(0);
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      atom_offer = (pattern == 0) ? OFFER_EVEN : OFFER_FOLLOW;
+      grid_in_offer = (pattern == 0) ? OFFER_EVEN : OFFER_ANY;
+      start_run(0);
+      finish_run(0, (pattern == 0) ? "atom_in and grid_in offered on even cycles only"
+                                   : "atom_in_valid following atom_in_ready one cycle late");
+      steady_streams();
+    end
+    expect_progress(atom_count[0], atom_count[0], "after the rhythmic senders");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1355,15 +1822,30 @@ module pme_mesh_tb;
   endtask
 
   task automatic test_registers();
-    logic [11:0] unmapped [8] = '{12'h00C, 12'h028, 12'h02C, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] unmapped [8] = '{12'h028, 12'h02C, 12'h03C, 12'h040, 12'h044, 12'h100, 12'h800, 12'hFFC};
     logic [31:0] values [CONFIG_WORDS];
     logic [31:0] status;
+    logic [31:0] value;
+    int count;
+    int polls;
+    int atoms_start;
+    int results_start;
 
     // reset values
     check_reset_values("reset value");
     expect_register(ADDR_CTRL, 32'h0, "CTRL read");
     read_status(status);
     check_status_after_reset(status, "STATUS after power-up", 1'b1);
+    expect_progress(0, 0, "PROGRESS after power-up");
+
+    // PROGRESS and STATUS are read-only, and writes to them are answered
+    // without apb_pslverr
+    apb_write(ADDR_STATUS, random32());
+    apb_write(ADDR_PROGRESS, random32());
+    apb_write(ADDR_PROGRESS, 32'hFFFF_FFFF);
+    expect_progress(0, 0, "PROGRESS after writes to it");
+    read_status(status);
+    check_status_after_reset(status, "STATUS after writes to STATUS and PROGRESS", 1'b1);
 
     // every configuration register holds what was written
     for (int word = 0; word < CONFIG_WORDS; word++) begin
@@ -1400,31 +1882,96 @@ module pme_mesh_tb;
     read_status(status);
     check_status_after_reset(status, "STATUS after register writes", 1'b1);
 
-    // a run of one atom
+    // A run of one atom. Its counts must hold through the final CLEAR, which
+    // a read shows once STATUS has left GATHER.
     write_config(0);
-    run_case(0, "one atom");
+    start_run(0);
+    wait_results(0, "one atom");
+    read_status(status);
+    polls = 0;
+    while (status[2:0] == STATE_GATHER && polls < 20) begin
+      read_status(status);
+      polls++;
+    end
+    if (status[2:0] != STATE_CLEAR) begin
+      report_error($sformatf("one atom: STATUS reads %s after the last result, expected CLEAR", status_text(status)));
+    end
+    expect_progress(1, 1, "one atom, in the final CLEAR");
+    wait_run_end(END_DONE, "one atom");
+    runs_checked++;
+    expect_progress(1, 1, "one atom, in IDLE");
     check_config(0, "configuration after a run");
     apb_write(ADDR_ATOM_COUNT, 512);
     expect_register(ADDR_ATOM_COUNT, 512, "ATOM_COUNT 512 after a run");
+    apb_write(ADDR_PROGRESS, 32'h0);
+    expect_progress(1, 1, "one atom, after a write to PROGRESS");
 
     // The second case runs at full rate, so that its atoms follow each other
-    // without a gap in the engines.
+    // without a gap in the engines. Writes to PROGRESS while it counts must
+    // change nothing.
     write_config(1);
-    run_case(1, case_name[1]);
+    count = atom_count[1];
+    atoms_start = atom_transfer_count;
+    results_start = result_beat_count;
+    start_run(1);
+    `WAIT_FOR(atom_transfer_count >= atoms_start + 6, run_limit(1), "SPREAD")
+    apb_write(ADDR_PROGRESS, 32'h0);
+    read_progress(value, "after a write to PROGRESS in SPREAD");
+    `WAIT_FOR(result_beat_count >= results_start + RESULT_BEATS * count / 2, run_limit(1), "GATHER")
+    apb_write(ADDR_PROGRESS, random32());
+    read_progress(value, "after a write to PROGRESS in GATHER");
+    wait_results(1, case_name[1]);
+    wait_run_end(END_DONE, case_name[1]);
+    runs_checked++;
+    expect_progress(count, count, {case_name[1], ", after the run"});
   endtask
 
   // ---------------------------------------------------------------------------
   // Test: plain runs of two cases
 
   task automatic test_cases();
+    logic [31:0] status;
+    logic [31:0] value;
+    int count;
+    int atoms_start;
+    int results_start;
+
     write_config(0);
     run_case(0, case_name[0]);
+    expect_progress(atom_count[0], atom_count[0], case_name[0]);
+
+    // The sender holds back until STATUS shows SPREAD, and PROGRESS must
+    // then read zero, while it read the last run's counts just before.
     write_config(1);
     random_streams();
-    run_case(1, case_name[1]);
+    count = atom_count[1];
+    atoms_start = atom_transfer_count;
+    results_start = result_beat_count;
+    atom_stop_at = atoms_start;
+    expect_progress(atom_count[0], atom_count[0], {case_name[0], ", before the next run command"});
+    start_run(1);
+    poll_state(STATE_SPREAD, 1'b1, status);
+    if (status[2:0] != STATE_SPREAD) begin
+      report_error($sformatf("%s: STATUS reads %s after the run command, expected SPREAD", case_name[1],
+                             status_text(status)));
+    end
+    expect_progress(0, 0, {case_name[1], ", SPREAD before the first atom"});
+    atom_stop_at = -1;
+    `WAIT_FOR(atom_transfer_count >= atoms_start + count, run_limit(1), "the middle of SPREAD")
+    read_progress(value, {case_name[1], ", SPREAD"});
+    read_progress(value, {case_name[1], ", SPREAD"});
+    `WAIT_FOR(result_beat_count >= results_start + RESULT_BEATS * count / 2, run_limit(1), "the middle of GATHER")
+    read_progress(value, {case_name[1], ", GATHER"});
+    read_progress(value, {case_name[1], ", GATHER"});
+    wait_results(1, case_name[1]);
+    wait_run_end(END_DONE, case_name[1]);
+    runs_checked++;
+    expect_progress(count, count, case_name[1]);
+
     steady_streams();
     write_config(0);
     run_case(0, {case_name[0], " again"});
+    expect_progress(atom_count[0], atom_count[0], {case_name[0], " again"});
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1432,6 +1979,7 @@ module pme_mesh_tb;
 
   task automatic test_config_change();
     logic [31:0] status;
+    logic [31:0] value;
     int count;
     int atoms_start;
     int grids_start;
@@ -1459,6 +2007,7 @@ module pme_mesh_tb;
     apb_reset_pulse(60.0);
     check_reset_values("registers after an APB reset in SPREAD");
     write_config(1);
+    read_progress(value, "after an APB reset in SPREAD");
 
     // held across SPREAD to UNLOAD
     `WAIT_FOR(atom_queue.size() <= 2, run_limit(0), "the last atom")
@@ -1467,6 +2016,7 @@ module pme_mesh_tb;
     repeat (20) @(posedge clk);
     apb_rst_n = 1'b1;
     write_config(1);
+    read_progress(value, "after an APB reset held across a step boundary");
 
     // held across UNLOAD to WAIT
     `WAIT_FOR(gridout_index >= 1000 || gridout_grids_done > grids_start, run_limit(0), "the end of UNLOAD")
@@ -1475,6 +2025,7 @@ module pme_mesh_tb;
     repeat (60) @(posedge clk);
     apb_rst_n = 1'b1;
     write_config(1);
+    read_progress(value, "after an APB reset held across a step boundary");
 
     // held across WAIT to LOAD
     if (grid_in_stream_index != 0) begin
@@ -1485,6 +2036,7 @@ module pme_mesh_tb;
     `WAIT_FOR(grid_in_stream_index >= 20, run_limit(0), "the start of LOAD")
     apb_rst_n = 1'b1;
     write_config(1);
+    read_progress(value, "after an APB reset held across a step boundary");
 
     // held across LOAD to GATHER
     `WAIT_FOR(grid_in_stream_index >= 1000 || result_index > 0, run_limit(0), "the end of LOAD")
@@ -1492,6 +2044,7 @@ module pme_mesh_tb;
     `WAIT_FOR(result_index >= 1 || result_plan.size() == 0, run_limit(0), "the first result")
     repeat (20) @(posedge clk);
     apb_rst_n = 1'b1;
+    read_progress(value, "after an APB reset held across LOAD to GATHER");
 
     // held across GATHER, CLEAR and IDLE
     `WAIT_FOR(result_index >= RESULT_BEATS * count - 3 || result_plan.size() == 0, run_limit(0), "the last result")
@@ -1509,6 +2062,7 @@ module pme_mesh_tb;
       report_error($sformatf("run ended during an APB reset: STATUS reads %s", status_text(status)));
     end
     check_reset_values("registers after the last APB reset");
+    expect_progress(count, count, "run ended during an APB reset");
 
     // the new values take effect in the next run
     write_config(1);
@@ -1530,9 +2084,13 @@ module pme_mesh_tb;
     if (!status[STATUS_PENDING]) begin
       report_error($sformatf("run command during a run: STATUS reads %s, expected PENDING", status_text(status)));
     end
+    read_progress(value, "run command pending in SPREAD");
     apb_write(ADDR_CTRL, CTRL_RUN);
     `WAIT_FOR(!atom_window_open, run_limit(1), "the last atom of the second run")
     prepare_run(0, 1'b1);
+    `WAIT_FOR(result_plan.size() <= 1, run_limit(1), "the last result of the second run")
+    read_progress(value, "end of the second run, command pending");
+    read_progress(value, "end of the second run, command pending");
     wait_results(1, "second and third runs");
     wait_run_end(END_DONE, "pending run");
     runs_checked += 2;
@@ -1548,6 +2106,7 @@ module pme_mesh_tb;
     if (status[2:0] != STATE_IDLE || status[STATUS_PENDING] || !flags_match(status, END_DONE)) begin
       report_error($sformatf("after the pending run STATUS reads %s", status_text(status)));
     end
+    expect_progress(count, count, "after the pending run");
     flush_atoms();
   endtask
 
@@ -1613,6 +2172,7 @@ module pme_mesh_tb;
     bit taken;
     int polls;
     int target;
+    real reset_time;
     run_end_t outcome;
     string what;
 
@@ -1646,6 +2206,18 @@ module pme_mesh_tb;
         `WAIT_FOR(result_beat_count >= result_stop_at, run_limit(0), what)
         repeat (1 + random_below(8)) @(posedge clk);
       end
+      11: begin
+        what = "after result 2, with reads during the reset";
+        result_stop_at = result_beat_count + 3 * RESULT_BEATS;
+        `WAIT_FOR(result_beat_count >= result_stop_at, run_limit(0), what)
+        repeat (1 + random_below(8)) @(posedge clk);
+      end
+      12: begin
+        what = "after beat 1 of atom 7, with reads during the reset";
+        atom_stop_at = atoms_start + 16;
+        `WAIT_FOR(atom_transfer_count >= atom_stop_at, run_limit(0), what)
+        repeat (1 + random_below(8)) @(posedge clk);
+      end
       7, 8: begin
         target = 10 + random_below(1000);
         what = $sformatf("in UNLOAD after grid beat %0d", target);
@@ -1660,7 +2232,20 @@ module pme_mesh_tb;
     what = $sformatf("core reset %s", what);
     #(random_ns(period_ns));
     core_reset_assert();
-    #(40.0 + random_ns(40.0));
+    reset_time = $realtime;
+    if (scenario < 11) begin
+      #(40.0 + random_ns(40.0));
+    end else begin
+      // A read set up after edge 4 is answered at edge 5 after rst_n fell,
+      // from where PROGRESS must read zero. The reset then lasts 80 ns.
+      repeat (3) @(posedge apb_clk);
+      expect_progress(0, 0, {what, ", answered at edge 5 in the reset"});
+      if (answer_after_core != 5) begin
+        report_error($sformatf("%s: the read in the reset was answered at edge %0d, expected 5", what,
+                               answer_after_core));
+      end
+      #(reset_time + 80.0 - $realtime);
+    end
 
     // The neighbours carry on. The next run's atoms queue up behind whatever
     // the atom sender still holds, so a beat is on offer from the first cycle.
@@ -1674,8 +2259,12 @@ module pme_mesh_tb;
     rst_n = 1'b1;
     release_cycle = cycle;
 
-    // an APB access in the first apb_clk cycle
-    run_first = scenario % 2 == 1;
+    // an APB access in the first apb_clk cycle, then PROGRESS, which must
+    // read zero until the next run counts
+    run_first = scenario % 2 == 1 && scenario < 11;
+    if (scenario >= 11) begin
+      expect_progress(0, 0, {what, ", first read after the reset"});
+    end
     if (run_first) begin
       prepare_run(0, 1'b0);
       run_command();
@@ -1683,6 +2272,7 @@ module pme_mesh_tb;
       read_status(status);
       check_status_after_reset(status, what, 1'b0);
     end
+    expect_progress(0, 0, {what, ", after the reset"});
 
     // nothing is taken while the grid clears
     `WAIT_FOR(cycle >= release_cycle + CLEAR_CYCLES, 1000, "the end of CLEAR")
@@ -1727,6 +2317,8 @@ module pme_mesh_tb;
         report_error($sformatf("%s: %0d beats of the next stream taken after the stale last",
                                what, 2 * count - atom_queue.size()));
       end
+      // the stale last flag falls on beat 0 or 1 of atom (stale_atoms - 1) / 2
+      expect_progress((stale_atoms - 1) / 2, 0, {what, ", stale atoms"});
       drop_expectations();
       run_case_queued(0, {what, ", run after the framing error"});
     end else begin
@@ -1737,6 +2329,7 @@ module pme_mesh_tb;
       wait_run_end(END_DONE, {what, ", next run"});
       runs_checked++;
     end
+    expect_progress(count, count, {what, ", last run"});
   endtask
 
   task automatic run_case_queued(int slot, string what);
@@ -1748,7 +2341,7 @@ module pme_mesh_tb;
 
   task automatic test_core_reset();
     write_config(0);
-    for (int scenario = 0; scenario < 11; scenario++) begin
+    for (int scenario = 0; scenario < 13; scenario++) begin
       core_reset_scenario(scenario);
     end
     if (lost_run_commands != 0) begin
@@ -1862,7 +2455,83 @@ module pme_mesh_tb;
     end
   endtask
 
+  // Two APB resets. A PROGRESS read set up in the first apb_clk cycle after
+  // the first is answered at edge 3 and must read zero. One set up after
+  // edge 3 of the second is answered at edge 4 and must read the core's
+  // counts, which is checked exactly where they stand still.
+  task automatic apb_reset_progress(logic [31:0] expected, bit still, string what);
+    logic [31:0] value;
+    apb_reset_pulse(30.0 + random_ns(60.0));
+    read_progress(value, {what, ", first read after an APB reset"});
+    if (answer_after_apb != 3) begin
+      report_error($sformatf("%s: first read after an APB reset answered at edge %0d, expected 3", what,
+                             answer_after_apb));
+    end
+    apb_reset_pulse(30.0 + random_ns(60.0));
+    repeat (2) @(posedge apb_clk);
+    read_progress(value, {what, ", read answered at edge 4 after an APB reset"});
+    if (answer_after_apb != 4) begin
+      report_error($sformatf("%s: read set up after edge 3 answered at edge %0d, expected 4", what,
+                             answer_after_apb));
+    end
+    if (still && value !== expected) begin
+      report_error($sformatf("%s: PROGRESS at edge 4 after an APB reset reads %s, expected %s", what,
+                             progress_text(value), progress_text(expected)));
+    end
+  endtask
+
+  // Events shortly after an APB reset must still set their flags. The held
+  // beat, the last result beat or an early atom_in_last, is released on the
+  // first falling clk edge after apb_clk edge 4 past the rise. That is one
+  // apb_clk period clear of edge 3, before which a flag may be lost, and
+  // well inside the core's hold of the command toggles.
+  task automatic flags_after_apb_reset(bit atoms);
+    int count;
+    int atoms_start;
+    int results_start;
+    int release_cycle;
+    string what;
+    count = atom_count[0];
+    write_config(0);
+    atoms_start = atom_transfer_count;
+    results_start = result_beat_count;
+    if (atoms) begin
+      what = "atom_in_last early on atom 3, taken right after an APB reset";
+      push_atoms(0, 2 * 4, 2 * 4 - 1);
+      atom_stop_at = atoms_start + 2 * 4 - 1;
+      start_run(0, 1'b0);
+      `WAIT_FOR(atom_transfer_count >= atom_stop_at, run_limit(0), what)
+    end else begin
+      what = "last result beat taken right after an APB reset";
+      result_stop_at = results_start + RESULT_BEATS * count - 1;
+      start_run(0);
+      `WAIT_FOR(result_valid === 1'b1 && result_beat_count >= result_stop_at, run_limit(0), what)
+    end
+    repeat (20) @(posedge clk);
+    apb_reset_pulse(30.0);
+    repeat (4) @(posedge apb_clk);
+    @(negedge clk);
+    release_cycle = cycle;
+    atom_stop_at = -1;
+    result_stop_at = -1;
+    if (atoms) begin
+      `WAIT_FOR(atom_transfer_count >= atoms_start + 2 * 4, run_limit(0), what)
+      note($sformatf("%s: taken %0d cycles after the release, %0.1f ns after apb_rst_n rose", what,
+                     cycle - release_cycle, $realtime - apb_rise_time));
+      wait_run_end(END_ATOM_FRAMING, what);
+      expect_progress(3, 0, what);
+      drop_expectations();
+    end else begin
+      wait_results(0, what);
+      note($sformatf("%s: taken %0d cycles after the release, %0.1f ns after apb_rst_n rose", what,
+                     cycle - release_cycle, $realtime - apb_rise_time));
+      wait_run_end(END_DONE, what);
+      runs_checked++;
+    end
+  endtask
+
   task automatic test_apb_reset();
+    string step_names [6] = '{"SPREAD", "UNLOAD", "WAIT", "LOAD", "GATHER", "IDLE"};
     logic [31:0] status;
     int count;
     int atoms_start;
@@ -1910,6 +2579,7 @@ module pme_mesh_tb;
     if (status[2:0] != STATE_IDLE || status[STATUS_PENDING] || !flags_match(status, END_DONE)) begin
       report_error($sformatf("after the cleared command STATUS reads %s", status_text(status)));
     end
+    expect_progress(count, count, "after a command cleared by an APB reset");
     atom_flush_request = 1'b1;
     repeat (2) @(posedge clk);
     check_reset_values("registers after APB resets");
@@ -1921,6 +2591,26 @@ module pme_mesh_tb;
     wait_idle(status, "APB reset in IDLE");
     check_status_after_reset(status, "STATUS after an APB reset in IDLE", 1'b1);
 
+    // RUN then ABORT in the first transfers after an APB reset in IDLE. The
+    // core's hold releases both toggles together, so this is an abort alone
+    // and no run may start.
+    apb_reset_pulse(30.0);
+    apb_write(ADDR_CTRL, CTRL_RUN);
+    apb_write(ADDR_CTRL, CTRL_ABORT);
+    if (apb_access_time - apb_period_ns - apb_rise_time > 57.0) begin
+      report_error($sformatf("ABORT after an APB reset: setup edge %0.1f ns after apb_rst_n rose, the test needs under 57 ns",
+                             apb_access_time - apb_period_ns - apb_rise_time));
+    end
+    note($sformatf("RUN then ABORT after an APB reset: the ABORT's setup edge %0.1f ns after apb_rst_n rose",
+                   apb_access_time - apb_period_ns - apb_rise_time));
+    expect_no_run(32'(STATE_IDLE), "RUN then ABORT right after an APB reset in IDLE");
+    read_status(status);
+    if (status[2:0] != STATE_IDLE) begin
+      abort_run();
+      `WAIT_FOR(discard_countdown == 0, 100, "abort clean-up")
+      wait_idle(status, "RUN then ABORT right after an APB reset in IDLE");
+    end
+
     // commands in the first transfers after an APB reset
     atom_window_open = 1'b0;
     for (int delay = 0; delay <= 8; delay++) begin
@@ -1928,8 +2618,39 @@ module pme_mesh_tb;
       command_after_apb_reset(1'b1, delay);
     end
 
+    // PROGRESS around APB resets in each step of a run that goes on, and
+    // in IDLE after it. The counts stand still in UNLOAD, WAIT, LOAD and IDLE.
     write_config(0);
-    run_case(0, "run after APB resets");
+    atoms_start = atom_transfer_count;
+    grids_start = gridout_grids_done;
+    start_run(0);
+    for (int step = 0; step < 6; step++) begin
+      case (step)
+        0: `WAIT_FOR(atom_transfer_count >= atoms_start + 8, run_limit(0), "SPREAD")
+        1: `WAIT_FOR(gridout_index >= 200, run_limit(0), "UNLOAD")
+        2: begin
+          `WAIT_FOR(gridout_grids_done > grids_start, run_limit(0), "WAIT")
+          repeat (50) @(posedge clk);
+        end
+        3: `WAIT_FOR(grid_in_stream_index >= 200, run_limit(0), "LOAD")
+        4: `WAIT_FOR(result_index >= 2 * RESULT_BEATS, run_limit(0), "GATHER")
+        default: begin
+          wait_results(0, "run after APB resets");
+          wait_run_end(END_DONE, "run after APB resets");
+          runs_checked++;
+          expect_progress(count, count, "run after APB resets");
+        end
+      endcase
+      apb_reset_progress(progress_word(count, (step == 5) ? count : 0), step != 0 && step != 4, step_names[step]);
+      if (step == 2) begin
+        expect_state(STATE_WAIT, "WAIT after APB resets");
+      end
+    end
+
+    // flags of events right after an APB reset
+    for (int atoms = 0; atoms < 2; atoms++) begin
+      flags_after_apb_reset(atoms != 0);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1961,6 +2682,7 @@ module pme_mesh_tb;
 
   task automatic random_state_reset(int kind);
     logic [31:0] status;
+    logic [31:0] value;
     logic [31:0] values [CONFIG_WORDS];
     int target;
     string what;
@@ -1981,16 +2703,36 @@ module pme_mesh_tb;
     #(random_ns(10.0));
     minimum_reset(kind);
 
+    // After a core reset the neighbours are reset too, at once, so that the
+    // next run starts clean and no stale potential is left half taken.
+    if (kind != 1) begin
+      atom_flush_request = 1'b1;
+      grid_in_flush_request = 1'b1;
+    end
+
+    // The first read after an APB reset alone is answered at edge 3 and reads
+    // zero, the next one the core's counts. After a core reset both are zero.
+    read_progress(value, {what, ", first read"});
+    if (kind == 1 && answer_after_apb != 3) begin
+      report_error($sformatf("%s: first read answered at edge %0d after apb_rst_n rose, expected 3", what,
+                             answer_after_apb));
+    end
+    if (value !== 32'h0) begin
+      report_error($sformatf("%s: first PROGRESS read %s, expected zero", what, progress_text(value)));
+    end
+    read_progress(value, {what, ", second read"});
+    if (kind != 1 && value !== 32'h0) begin
+      report_error($sformatf("%s: second PROGRESS read %s, expected zero", what, progress_text(value)));
+    end
+
     if (kind == 1) begin
       // the run goes on with its own configuration
       check_reset_values(what);
       wait_results(0, what);
       wait_run_end(END_DONE, what);
       runs_checked++;
+      expect_progress(atom_count[0], atom_count[0], {what, ", after the run"});
     end else begin
-      // neighbours reset too, so the next run starts clean
-      atom_flush_request = 1'b1;
-      grid_in_flush_request = 1'b1;
       steady_streams();
       repeat (CLEAR_CYCLES + 20) @(posedge clk);
       wait_idle(status, what);
@@ -2004,6 +2746,7 @@ module pme_mesh_tb;
       end
       write_config(0);
       run_case(0, {what, ", next run"});
+      expect_progress(atom_count[0], atom_count[0], {what, ", next run"});
     end
     steady_streams();
   endtask
@@ -2184,10 +2927,14 @@ module pme_mesh_tb;
 
   // A malformed atom stream with the next run's stream queued behind it,
   // which must be left untouched.
+  // An early flag on beat 0 or 1 of atom j stores j atoms, and a missing one
+  // stores all but the last. Beats drained after it are not counted.
   task automatic atom_framing(int last_beat, int pause_at, string what);
     int count;
     int atoms_start;
+    int stored;
     count = atom_count[0];
+    stored = (last_beat < 2 * count - 1) ? last_beat / 2 : count - 1;
     push_atoms(0, last_beat + 1, last_beat);
     push_atoms(0, 2 * count, 2 * count - 1);
     atoms_start = atom_transfer_count;
@@ -2198,16 +2945,56 @@ module pme_mesh_tb;
     if (pause_at >= 0) begin
       `WAIT_FOR(atom_transfer_count >= atom_stop_at, run_limit(0), what)
       expect_drain(END_ATOM_FRAMING, what);
+      expect_progress(stored, 0, {what, ", in DRAIN"});
       atom_stop_at = -1;
     end
     `WAIT_FOR(atom_transfer_count >= atoms_start + last_beat + 1, run_limit(0), what)
     wait_run_end(END_ATOM_FRAMING, what);
+    expect_progress(stored, 0, what);
     if (atom_queue.size() != 2 * count) begin
       report_error($sformatf("%s: %0d beats of the malformed stream left, or %0d of the next stream taken",
                              what, atom_queue.size() - 2 * count, 2 * count - atom_queue.size()));
     end
     drop_expectations();
     run_case_queued(0, {what, ", next run"});
+    expect_progress(count, count, {what, ", next run"});
+  endtask
+
+  // A 512-atom run whose stream lost one beat. The sender's last flag then
+  // comes on beat 0 of the last atom, where 511 atoms are stored, whichever
+  // beat was lost. The atoms repeat those of the first case.
+  task automatic lost_beat(int lost, string what);
+    beat_t beat;
+    logic [31:0] value;
+    int count;
+    int atoms_start;
+    count = atom_count[0];
+    for (int index = 0; index < 2 * MAX_ATOMS; index++) begin
+      if (index != lost) begin
+        beat.data = atom_beat(0, index);
+        beat.last = index == 2 * MAX_ATOMS - 1;
+        atom_queue.push_back(beat);
+      end
+    end
+    push_atoms(0, 2 * count, 2 * count - 1);
+    atoms_start = atom_transfer_count;
+    apb_write(ADDR_ATOM_COUNT, MAX_ATOMS);
+    prepare_run(0, 1'b0);
+    progress_next_count = MAX_ATOMS;
+    run_command();
+    `WAIT_FOR(atom_transfer_count >= atoms_start + MAX_ATOMS, run_limit(0), what)
+    read_progress(value, {what, ", SPREAD"});
+    `WAIT_FOR(atom_transfer_count >= atoms_start + 2 * MAX_ATOMS - 1, 2 * run_limit(0), what)
+    wait_run_end(END_ATOM_FRAMING, what);
+    expect_progress(MAX_ATOMS - 1, 0, what);
+    if (atom_queue.size() != 2 * count) begin
+      report_error($sformatf("%s: %0d beats of the short stream left, or %0d of the next stream taken",
+                             what, atom_queue.size() - 2 * count, 2 * count - atom_queue.size()));
+    end
+    drop_expectations();
+    apb_write(ADDR_ATOM_COUNT, count);
+    run_case_queued(0, {what, ", next run"});
+    expect_progress(count, count, {what, ", next run"});
   endtask
 
   // A malformed potential stream, sent once the charge grid has left
@@ -2225,27 +3012,100 @@ module pme_mesh_tb;
     if (pause_at >= 0) begin
       `WAIT_FOR(grid_in_transfer_count >= grid_in_stop_at, run_limit(1), what)
       expect_drain(END_GRID_FRAMING, what);
+      expect_progress(atom_count[1], 0, {what, ", in DRAIN"});
       grid_in_stop_at = -1;
     end
     `WAIT_FOR(grid_in_queue.size() == 0, run_limit(1), what)
     wait_run_end(END_GRID_FRAMING, what);
+    expect_progress(atom_count[1], 0, what);
     drop_expectations();
     fft_auto = 1'b1;
   endtask
 
+  // A grid_in beat offered for one cycle in IDLE, SPREAD or UNLOAD is no
+  // beat: STALE_GRID stays clear and the run loads its potential. Last, a
+  // slow stale stream offered in IDLE is still being discarded in SPREAD
+  // after the run command, and must set STALE_GRID there.
+  task automatic offer_outside_load(int scenario);
+    logic [31:0] status;
+    int atoms_start;
+    string what;
+    atoms_start = atom_transfer_count;
+    case (scenario)
+      0: begin
+        what = "grid_in offer withdrawn in IDLE";
+        grid_in_brief_request = 1'b1;
+        repeat (100) @(posedge clk);
+        read_status(status);
+        if (status[2:0] != STATE_IDLE || status[STATUS_STALE_GRID]) begin
+          report_error($sformatf("%s: STATUS reads %s, expected IDLE without STALE_GRID", what, status_text(status)));
+        end
+        start_run(1);
+      end
+      1: begin
+        what = "grid_in offer withdrawn in SPREAD";
+        atom_stop_at = atoms_start + 1;
+        start_run(1);
+        `WAIT_FOR(atom_transfer_count >= atom_stop_at, run_limit(1), what)
+        grid_in_brief_request = 1'b1;
+        repeat (100) @(posedge clk);
+        expect_state(STATE_SPREAD, what);
+        atom_stop_at = -1;
+      end
+      2: begin
+        what = "grid_in offer withdrawn in UNLOAD";
+        start_run(1);
+        `WAIT_FOR(gridout_index >= 100, run_limit(1), what)
+        grid_in_brief_request = 1'b1;
+        repeat (100) @(posedge clk);
+        expect_state(STATE_UNLOAD, what);
+      end
+      default: begin
+        what = "slow stale potential in IDLE, discarded after the run command";
+        grid_in_gap_percent = 90;
+        push_potential(0, 400, 399);
+        repeat (500) @(posedge clk);
+        atom_stop_at = atoms_start + 2;
+        start_run(0);
+        `WAIT_FOR(grid_in_queue.size() == 0, 20000, what)
+        grid_in_gap_percent = 0;
+        if (stale_grid_beats == stale_baseline) begin
+          report_error($sformatf("%s: the whole stream was taken before the run command", what));
+        end
+        repeat (40) @(posedge clk);
+        read_status(status);
+        if (status !== (STATUS_STALE | 32'(STATE_SPREAD))) begin
+          report_error($sformatf("%s: STATUS reads %s, expected SPREAD STALE_GRID", what, status_text(status)));
+        end
+        atom_stop_at = -1;
+      end
+    endcase
+    finish_run((scenario == 3) ? 0 : 1, what);
+  endtask
+
   task automatic test_framing();
+    // each task has one call site, because every call is a copy of it
+    string atom_framing_names [3] = '{"atom_in_last early, on atom 9", "atom_in_last late, four atoms too many",
+                                      "atom_in_last on beat 0 of atom 5"};
+    string lost_beat_names [2] = '{"beat 0 of atom 3 lost in a 512-atom run", "beat 1 of atom 6 lost in a 512-atom run"};
+    int atom_last_beats [3];
     logic [31:0] status;
     int count;
     int atoms_start;
     int resend_at;
     int stale_start;
+    int stale_atoms;
     count = atom_count[0];
     write_config(0);
 
     // atom stream
-    atom_framing(2 * 10 - 1, -1, "atom_in_last early, on atom 9");
-    atom_framing(2 * (count + 4) - 1, 2 * count + 2, "atom_in_last late, four atoms too many");
-    atom_framing(2 * 5, -1, "atom_in_last on beat 0 of atom 5");
+    atom_last_beats = '{2 * 10 - 1, 2 * (count + 4) - 1, 2 * 5};
+    for (int index = 0; index < 3; index++) begin
+      atom_framing(atom_last_beats[index], (index == 1) ? 2 * count + 2 : -1, atom_framing_names[index]);
+    end
+    for (int index = 0; index < 2; index++) begin
+      lost_beat((index == 0) ? 2 * 3 : 2 * 6 + 1, lost_beat_names[index]);
+    end
 
     // potential stream
     write_config(1);
@@ -2264,7 +3124,9 @@ module pme_mesh_tb;
       report_error($sformatf("stale potential in IDLE: STATUS reads %s, expected IDLE FAILED GRID_FRAMING STALE_GRID",
                              status_text(status)));
     end
+    expect_progress(atom_count[1], 0, "after a stale potential in IDLE");
     run_case(1, "run after the early grid_in_last");
+    expect_progress(atom_count[1], atom_count[1], "run after the early grid_in_last");
 
     grid_framing(1029, 1026, "grid_in_last late, on beat 1029");
     run_case(1, "run after the late grid_in_last");
@@ -2295,6 +3157,7 @@ module pme_mesh_tb;
     `WAIT_FOR(grid_in_resend_request == 1'b0, 10, "the FFT unit reset")
     `WAIT_FOR(grid_in_queue.size() == 0, run_limit(1), "the resent potential")
     wait_run_end(END_GRID_FRAMING, $sformatf("FFT unit reset after beat %0d", resend_at));
+    expect_progress(atom_count[1], 0, "FFT unit reset in LOAD");
     drop_expectations();
     run_case(1, "run after the FFT unit reset");
 
@@ -2306,18 +3169,26 @@ module pme_mesh_tb;
     #(random_ns(period_ns));
     core_reset_assert();
     #(40.0 + random_ns(20.0));
+    stale_atoms = atom_queue.size();
     push_atoms(0, 2 * count, 2 * count - 1);
     rst_n = 1'b1;
     repeat (CLEAR_CYCLES + 20) @(posedge clk);
     start_run(0, 1'b0);
     `WAIT_FOR(atom_queue.size() <= 2 * count, run_limit(0), "the stale atoms")
     wait_run_end(END_ATOM_FRAMING, "atom sender not reset with the block");
+    expect_progress((stale_atoms - 1) / 2, 0, "atom sender not reset with the block");
     if (atom_queue.size() != 2 * count) begin
       report_error($sformatf("atom sender not reset with the block: %0d beats of the next stream taken",
                              2 * count - atom_queue.size()));
     end
     drop_expectations();
     run_case_queued(0, "run after the stale atoms");
+
+    // grid_in offers outside LOAD
+    for (int scenario = 0; scenario < 4; scenario++) begin
+      write_config((scenario == 3) ? 0 : 1);
+      offer_outside_load(scenario);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2326,21 +3197,66 @@ module pme_mesh_tb;
   // Abort in one step of a run. The neighbours keep their frames open, so
   // atoms left by an abort in SPREAD fail the next run by framing, and a
   // potential left by an abort in LOAD or WAIT is discarded as stale.
-  task automatic abort_in(logic [2:0] state);
+  // PROGRESS after an abort, from what the ports showed. RESULTS must be
+  // exact. ATOMS may be one less when the last atom beat taken was a beat 1
+  // that crossed with the abort. A second read must find both held.
+  task automatic expect_abort_counts(int atoms, bit one_less, int results, string what);
+    logic [31:0] first;
+    logic [31:0] value;
+    string allowed;
+    allowed = "";
+    if (one_less) begin
+      allowed = " or one less,";
+    end
+    read_progress(first, {what, ", after the abort"});
+    if (first[25:16] != results || !(first[9:0] == atoms || (one_less && first[9:0] == atoms - 1))) begin
+      report_error($sformatf("%s: PROGRESS reads %s, expected ATOMS %0d%s RESULTS %0d", what, progress_text(first),
+                             atoms, allowed, results));
+    end
+    if (one_less) begin
+      note($sformatf("%s: the last atom beat, a beat 1, was taken after the abort was written, and ATOMS reads %0d of %0d",
+                     what, first[9:0], atoms));
+    end
+    repeat (200) @(posedge clk);
+    read_progress(value, {what, ", later"});
+    if (value !== first) begin
+      report_error($sformatf("%s: PROGRESS went from %s to %s after the abort", what, progress_text(first),
+                             progress_text(value)));
+    end
+  endtask
+
+  // With withdraw set, the FFT unit is told of an abort in LOAD and withdraws
+  // the rest of its frame before the block takes any of it as stale.
+  task automatic abort_in(logic [2:0] state, bit flowing, bit withdraw, int delay);
     int count;
     int atoms_start;
+    int results_start;
+    int atoms_at_abort;
+    int taken;
+    int stale_atoms;
     int grid_in_start;
     string what;
 
     what = {"abort in ", state_name(state)};
+    if (flowing) begin
+      what = {what, " with results flowing"};
+    end
+    if (withdraw) begin
+      what = {what, ", potential withdrawn"};
+    end
+    if (delay != 0) begin
+      what = $sformatf("%s %0d cycles later", what, delay);
+    end
     count = atom_count[0];
     atoms_start = atom_transfer_count;
+    results_start = result_beat_count;
     grid_in_start = grid_in_transfer_count;
     fft_latency = (state == STATE_WAIT) ? 3000 : 20;
     start_run(0);
     case (state)
       STATE_SPREAD: begin
         `WAIT_FOR(atom_transfer_count >= atoms_start + 9, run_limit(0), what)
+        repeat (delay) @(posedge clk);
       end
       STATE_UNLOAD: begin
         `WAIT_FOR(gridout_index >= 300, run_limit(0), what)
@@ -2356,17 +3272,32 @@ module pme_mesh_tb;
         `WAIT_FOR(grid_in_transfer_count >= grid_in_start + 500, run_limit(0), what)
       end
       default: begin
-        `WAIT_FOR(result_index >= 3 * RESULT_BEATS, run_limit(0), what)
-        result_force_low = 1'b1;
-        repeat (20) @(posedge clk);
+        if (flowing) begin
+          result_ready_percent = 60;
+          `WAIT_FOR(result_index >= 6 * RESULT_BEATS + 2, run_limit(0), what)
+        end else begin
+          `WAIT_FOR(result_index >= 3 * RESULT_BEATS, run_limit(0), what)
+          result_force_low = 1'b1;
+          repeat (20) @(posedge clk);
+        end
       end
     endcase
 
+    atoms_at_abort = atom_transfer_count;
+    grid_in_withdraw_on_stall = withdraw;
     abort_run();
     `WAIT_FOR(discard_countdown == 0, 100, "abort clean-up")
+    if (grid_in_withdraw_on_stall) begin
+      report_error($sformatf("%s: grid_in_ready never fell under the potential on offer", what));
+      grid_in_withdraw_on_stall = 1'b0;
+    end
     wait_run_end(END_ABORTED, what);
+    taken = atom_transfer_count - atoms_start;
+    expect_abort_counts(taken / 2, taken % 2 == 0 && atom_transfer_count > atoms_at_abort,
+                        (result_beat_count - results_start) / RESULT_BEATS, what);
     steady_streams();
     if (state == STATE_SPREAD) begin
+      stale_atoms = atom_queue.size();
       push_atoms(0, 2 * count, 2 * count - 1);
       start_run(0, 1'b0);
       `WAIT_FOR(atom_queue.size() <= 2 * count, run_limit(0), {what, ": the atoms left open"})
@@ -2374,11 +3305,14 @@ module pme_mesh_tb;
       if (atom_queue.size() != 2 * count) begin
         report_error($sformatf("%s: %0d beats of the next stream taken", what, 2 * count - atom_queue.size()));
       end
+      expect_progress((stale_atoms - 1) / 2, 0, {what, ", the atoms left open"});
       drop_expectations();
       run_case_queued(0, {what, ", run after the framing error"});
     end else begin
-      run_case(0, {what, ", next run"});
+      start_run(0);
+      finish_run(0, {what, ", next run"});
     end
+    expect_progress(count, count, {what, ", next run"});
   endtask
 
   // No run may start for a while: a short atom stream is offered and must
@@ -2398,10 +3332,111 @@ module pme_mesh_tb;
     flush_atoms();
   endtask
 
+  // An abort that meets the last beat of an output stream. The receiver holds
+  // the beat and raises ready a swept number of clk cycles from the first clk
+  // edge after the setup edge of the ABORT write, one run for each offset,
+  // because the abort crosses from apb_clk. Counting from that clk edge
+  // takes out the phase of the two clocks. Ready is raised on a falling edge
+  // of clk, so that it never races the receiver's own update. Each run must
+  // reach the held beat, so each also checks the abort before it. The sweep
+  // ends once the block has withdrawn the beat at two offsets.
+  localparam int SWEEP_FIRST = -3;
+  localparam int SWEEP_OFFSETS = 16;
+
+  task automatic abort_at_last_beat(int variant);
+    logic [31:0] status;
+    bit grid;
+    bit taken;
+    bit aborted;
+    bit failed;
+    int slot;
+    int count;
+    int results_start;
+    int grids_start;
+    int waited;
+    int misses;
+    int last_taken;
+    string beat_name;
+    string what;
+
+    grid = variant == 1;
+    slot = (variant == 2) ? 0 : 1;
+    count = atom_count[slot];
+    beat_name = grid ? "grid_out beat 1023" : (count == 1) ? "beat 4 of the last result" : "beat 4 of result 0";
+    write_config(slot);
+    fft_auto = !grid;
+    misses = 0;
+    last_taken = SWEEP_FIRST - 1;
+    failed = 1'b0;
+    taken = 1'b0;
+    aborted = 1'b0;
+    for (int offset = SWEEP_FIRST; offset < SWEEP_FIRST + SWEEP_OFFSETS && misses < 2 && !failed; offset++) begin
+      what = $sformatf("abort with %s held, ready raised %0d cycles from the abort's first clk edge", beat_name, offset);
+      results_start = result_beat_count;
+      grids_start = gridout_grids_done;
+      if (grid) begin
+        gridout_stop_at = GRID_BEATS - 1;
+      end else begin
+        result_stop_at = results_start + RESULT_BEATS - 1;
+      end
+      start_run(slot);
+      waited = 0;
+      while (!(grid ? (grid_out_valid === 1'b1 && gridout_index == GRID_BEATS - 1)
+                    : (result_valid === 1'b1 && result_beat_count == result_stop_at))
+             && waited < hang_limit(slot)) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= hang_limit(slot)) begin
+        end_hung_run({what, ", run after the previous abort"});
+        failed = 1'b1;
+      end else begin
+        fork
+          abort_run();
+          begin
+            wait (apb_psel === 1'b1);
+            #(apb_period_ns - APB_DRIVE_DELAY + offset * period_ns);
+            @(posedge clk);
+            @(negedge clk);
+            gridout_stop_at = -1;
+            result_stop_at = -1;
+          end
+        join
+        `WAIT_FOR(discard_countdown == 0, 100, "abort clean-up")
+        wait_idle(status, what);
+        taken = grid ? gridout_grids_done > grids_start : result_beat_count >= results_start + RESULT_BEATS;
+        aborted = flags_match(status, END_ABORTED);
+        if (!aborted && !(taken && !grid && count == 1 && flags_match(status, END_DONE))) begin
+          report_error($sformatf("%s: STATUS reads %s, expected IDLE FAILED ABORTED%s", what, status_text(status),
+                                 (taken && !grid && count == 1) ? " or IDLE DONE" : ""));
+        end
+        misses += taken ? 0 : 1;
+        last_taken = taken ? offset : last_taken;
+        expect_abort_counts(count, 1'b0, (result_beat_count - results_start) / RESULT_BEATS, what);
+      end
+
+      // A complete run after each abort that took a result, and at the end
+      if ((variant == 2 && taken && aborted) || failed || misses >= 2
+          || offset == SWEEP_FIRST + SWEEP_OFFSETS - 1) begin
+        fft_auto = 1'b1;
+        start_run(slot);
+        finish_run(slot, {what, ", complete run after it"});
+        expect_progress(count, count, {what, ", complete run after it"});
+        fft_auto = !grid;
+      end
+    end
+    note($sformatf("abort with %s held: the beat was taken up to offset %0d", beat_name, last_taken));
+    fft_auto = 1'b1;
+  endtask
+
   task automatic test_abort();
+    logic [2:0] abort_steps [9] = '{STATE_SPREAD, STATE_SPREAD, STATE_SPREAD, STATE_UNLOAD, STATE_WAIT, STATE_LOAD,
+                                    STATE_GATHER, STATE_GATHER, STATE_LOAD};
+    int abort_delays [9] = '{0, 3, 6, 0, 0, 0, 0, 0, 0};
     logic [31:0] status;
     int count;
     int atoms_start;
+    int stale_atoms;
     string what;
     count = atom_count[0];
     write_config(0);
@@ -2411,18 +3446,21 @@ module pme_mesh_tb;
     repeat (60) @(posedge clk);
     read_status(status);
     check_status_after_reset(status, "abort with no run", 1'b1);
+    expect_progress(0, 0, "abort with no run");
 
-    abort_in(STATE_SPREAD);
-    abort_in(STATE_UNLOAD);
-    abort_in(STATE_WAIT);
-    abort_in(STATE_LOAD);
-    abort_in(STATE_GATHER);
+    // One call site, because every call of a task is a copy of it. The aborts
+    // in SPREAD come a few cycles apart, so that one of them meets a beat 1.
+    foreach (abort_steps[index]) begin
+      abort_in(abort_steps[index], index == 7, index == 8, abort_delays[index]);
+    end
 
     // in IDLE after a run, alone and together with RUN
     apb_write(ADDR_CTRL, CTRL_ABORT);
     expect_no_run(expected_flags(END_DONE) | 32'(STATE_IDLE), "abort in IDLE after a run");
+    expect_progress(count, count, "abort in IDLE after a run");
     apb_write(ADDR_CTRL, CTRL_RUN | CTRL_ABORT);
     expect_no_run(expected_flags(END_DONE) | 32'(STATE_IDLE), "RUN and ABORT together in IDLE");
+    expect_progress(count, count, "RUN and ABORT together in IDLE");
 
     // in the final CLEAR
     start_run(0);
@@ -2431,6 +3469,26 @@ module pme_mesh_tb;
     apb_write(ADDR_CTRL, CTRL_ABORT);
     wait_run_end(END_DONE, "abort in the final CLEAR");
     runs_checked++;
+    expect_progress(count, count, "abort in the final CLEAR");
+
+    // in the final CLEAR with a command pending, which the abort withdraws
+    what = "abort in the final CLEAR with a command pending";
+    start_run(0);
+    `WAIT_FOR(result_index >= RESULT_BEATS, run_limit(0), "GATHER")
+    apb_write(ADDR_CTRL, CTRL_RUN);
+    wait_results(0, what);
+    repeat (20) @(posedge clk);
+    apb_write(ADDR_CTRL, CTRL_ABORT);
+    repeat (CLEAR_CYCLES + 20) @(posedge clk);
+    runs_checked++;
+    expect_no_run(expected_flags(END_DONE) | 32'(STATE_IDLE), what);
+    read_status(status);
+    if (status[2:0] != STATE_IDLE) begin
+      abort_run();
+      `WAIT_FOR(discard_countdown == 0, 100, "abort clean-up")
+      wait_idle(status, what);
+    end
+    expect_progress(count, count, what);
 
     // a pending command is withdrawn, also by RUN and ABORT together
     for (int both = 0; both < 2; both++) begin
@@ -2445,10 +3503,12 @@ module pme_mesh_tb;
       if (!status[STATUS_PENDING]) begin
         report_error($sformatf("run command during UNLOAD: STATUS reads %s, expected PENDING", status_text(status)));
       end
+      expect_progress(count, 0, {what, ", before the abort"});
       abort_run((both != 0) ? (CTRL_RUN | CTRL_ABORT) : CTRL_ABORT);
       `WAIT_FOR(discard_countdown == 0, 100, "abort clean-up")
       wait_run_end(END_ABORTED, what);
       expect_no_run(expected_flags(END_ABORTED) | 32'(STATE_IDLE), what);
+      expect_progress(count, 0, {what, ", withdrawn"});
       steady_streams();
       run_case(0, "run after an abort with a command pending");
     end
@@ -2462,6 +3522,7 @@ module pme_mesh_tb;
     start_run(0, 1'b0);
     `WAIT_FOR(atom_transfer_count >= atom_stop_at, run_limit(0), "the drain")
     expect_drain(END_ATOM_FRAMING, "abort of a drain");
+    expect_progress(count - 1, 0, "abort of a drain, in DRAIN");
     abort_run();
     `WAIT_FOR(discard_countdown == 0, 100, "abort clean-up")
     atom_stop_at = -1;
@@ -2470,12 +3531,15 @@ module pme_mesh_tb;
       report_error($sformatf("abort of a drain: STATUS reads %s, expected IDLE FAILED ATOM_FRAMING, ABORTED or not",
                              status_text(status)));
     end
+    expect_abort_counts(count - 1, 1'b0, 0, "abort of a drain");
+    stale_atoms = atom_queue.size() - 2 * count;
     start_run(0, 1'b0);
     `WAIT_FOR(atom_queue.size() <= 2 * count, run_limit(0), "the rest of the late stream")
     wait_run_end(END_ATOM_FRAMING, "run after the abort of a drain");
     if (atom_queue.size() != 2 * count) begin
       report_error($sformatf("abort of a drain: %0d beats of the next stream taken", 2 * count - atom_queue.size()));
     end
+    expect_progress((stale_atoms - 1) / 2, 0, "run after the abort of a drain");
     drop_expectations();
     run_case_queued(0, "second run after the abort of a drain");
 
@@ -2488,7 +3552,14 @@ module pme_mesh_tb;
     repeat (CLEAR_CYCLES) @(posedge clk);
     wait_idle(status, "abort in CLEAR");
     check_status_after_reset(status, "abort in CLEAR", 1'b1);
+    expect_progress(0, 0, "abort in CLEAR after a core reset");
     run_case(0, "run after an abort in CLEAR");
+    expect_progress(count, count, "run after an abort in CLEAR");
+
+    // aborts that meet the last beat of an output stream
+    for (int variant = 0; variant < 3; variant++) begin
+      abort_at_last_beat(variant);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2551,7 +3622,7 @@ module pme_mesh_tb;
     $display("test %s, cases %s and %s, seed %0d, clk %0.3f ns, apb_clk %0.4f ns from %0.3f ns",
              test_name, case_name[0], case_name[1], seed, period_ns, apb_period_ns, apb_phase_ns);
     load_case(0);
-    if (test_name != "core_reset" && test_name != "apb_reset" && test_name != "abort") begin
+    if (test_name != "core_reset" && test_name != "apb_reset") begin
       load_case(1);
     end
 
@@ -2580,6 +3651,10 @@ module pme_mesh_tb;
     end
     if (runs_checked == 0) begin
       report_error("no run was checked");
+    end
+    if (progress_reads != 0) begin
+      note($sformatf("%0d PROGRESS reads checked, the oldest copy %0.1f ns behind the ports", progress_reads,
+                     progress_oldest_ns));
     end
     finish_bench();
   end

@@ -7,6 +7,7 @@ package pme_mesh_tb_pkg;
   localparam logic [11:0] ADDR_CTRL       = 12'h000;
   localparam logic [11:0] ADDR_STATUS     = 12'h004;
   localparam logic [11:0] ADDR_ATOM_COUNT = 12'h008;
+  localparam logic [11:0] ADDR_PROGRESS   = 12'h00C;
   localparam logic [11:0] ADDR_BOX_R00    = 12'h010;
   localparam logic [11:0] ADDR_BOX_R01    = 12'h014;
   localparam logic [11:0] ADDR_BOX_R02    = 12'h018;
@@ -41,6 +42,10 @@ package pme_mesh_tb_pkg;
 
   localparam logic [31:0] STATUS_FLAGS = 32'h3F0;
   localparam logic [31:0] STATUS_STALE = 32'h200;
+
+  // PROGRESS fields, ATOMS in bits 9:0 and RESULTS in bits 25:16
+  localparam int PROGRESS_RESULTS = 16;
+  localparam logic [31:0] PROGRESS_UNUSED = 32'hFC00_FC00;
 
   localparam logic [2:0] STATE_CLEAR  = 3'd0;
   localparam logic [2:0] STATE_IDLE   = 3'd1;
@@ -83,6 +88,14 @@ package pme_mesh_tb_pkg;
       STATE_GATHER: return "GATHER";
       default:      return "DRAIN";
     endcase
+  endfunction
+
+  function automatic logic [31:0] progress_word(int atoms, int results);
+    return (32'(results) << PROGRESS_RESULTS) | 32'(atoms);
+  endfunction
+
+  function automatic string progress_text(logic [31:0] value);
+    return $sformatf("ATOMS %0d RESULTS %0d", value[9:0], value[25:16]);
   endfunction
 
   function automatic logic [31:0] expected_flags(run_end_t kind);

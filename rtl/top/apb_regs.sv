@@ -20,7 +20,7 @@ module apb_regs (
   output logic [9:0]   snapshot_count,
   // status from the core
   input  logic         status_send,
-  input  logic [9:0]   status_data,
+  input  logic [29:0]  status_data,
   output logic         status_ack,
   input  logic         core_reset_state
 );
@@ -28,6 +28,7 @@ module apb_regs (
   localparam logic [11:0] CTRL_ADDRESS       = 12'h000;
   localparam logic [11:0] STATUS_ADDRESS     = 12'h004;
   localparam logic [11:0] ATOM_COUNT_ADDRESS = 12'h008;
+  localparam logic [11:0] PROGRESS_ADDRESS   = 12'h00C;
   localparam logic [11:0] BOX_ADDRESS        = 12'h010;
   localparam logic [11:0] ORIGIN_ADDRESS     = 12'h030;
 
@@ -86,7 +87,8 @@ module apb_regs (
   assign origin_select = 2'(apb_paddr[11:2] - ORIGIN_ADDRESS[11:2]);
   assign box_hit = apb_paddr >= BOX_ADDRESS && apb_paddr <= BOX_ADDRESS + 12'h014 && apb_paddr[1:0] == 2'b00;
   assign origin_hit = apb_paddr >= ORIGIN_ADDRESS && apb_paddr <= ORIGIN_ADDRESS + 12'h008 && apb_paddr[1:0] == 2'b00;
-  assign mapped = apb_paddr == CTRL_ADDRESS || apb_paddr == STATUS_ADDRESS || apb_paddr == ATOM_COUNT_ADDRESS || box_hit || origin_hit;
+  assign mapped = apb_paddr == CTRL_ADDRESS || apb_paddr == STATUS_ADDRESS || apb_paddr == ATOM_COUNT_ADDRESS ||
+    apb_paddr == PROGRESS_ADDRESS || box_hit || origin_hit;
   assign count_refused = apb_pwrite && apb_paddr == ATOM_COUNT_ADDRESS && (apb_pwdata == 32'd0 || apb_pwdata > 32'd512);
   assign ctrl_write = write && apb_paddr == CTRL_ADDRESS;
 
@@ -205,6 +207,19 @@ module apb_regs (
 
   assign status_flags = status_copy[9] == run_request ? status_copy[8:3] : '0;
 
+  // progress copy
+  // Like the state field a copy of core state, but an APB reset clears it:
+  // it then reads zero until the first status word after the reset arrives.
+  logic [19:0] progress_copy;
+
+  always_ff @(posedge apb_clk) begin
+    if (core_in_reset || apb_rst) begin
+      progress_copy <= '0;
+    end else if (status_send_synced != status_ack) begin
+      progress_copy <= status_data[29:10];
+    end
+  end
+
   // read data
   logic [31:0] read_value;
 
@@ -218,6 +233,8 @@ module apb_regs (
       read_value = {22'd0, atom_count};
     end else if (apb_paddr == STATUS_ADDRESS) begin
       read_value = {22'd0, status_flags, pending && !core_in_reset, status_copy[2:0]};
+    end else if (apb_paddr == PROGRESS_ADDRESS) begin
+      read_value = {6'd0, progress_copy[19:10], 6'd0, progress_copy[9:0]};
     end
   end
 

@@ -1,10 +1,10 @@
 // Atom input port. Beats are counted against ATOM_COUNT and paired into one
-// 256-bit atom for the frame transform. atom_in_ready is a register that is
-// high at most every other cycle, so the beat taken on its last high is
-// already checked before another can be taken. That keeps the run's count
-// exact and takes no beat past a last flag, at two beats per 36 cycles
-// needed. A last flag out of place stops the run, and beats are then
-// discarded up to the sender's next last flag.
+// 256-bit atom for the frame transform. atom_in_ready is a register that
+// falls for one cycle after each beat taken, so that beat is checked before
+// another can be taken. That keeps the run's count exact and takes no beat
+// past a last flag, at two beats per 36 cycles needed. A last flag out of
+// place stops the run, and beats are then discarded up to the sender's next
+// last flag.
 module atom_input (
   input  logic         clk,
   input  logic         transform_clk,
@@ -25,7 +25,9 @@ module atom_input (
   output logic [255:0] atom_data,
   // sequencer
   output logic         framing_error,
-  output logic         draining
+  output logic         draining,
+  // progress count: toggles for each atom stored
+  output logic         atom_event
 );
 
   // port registers
@@ -132,12 +134,29 @@ module atom_input (
     end
   end
 
+  // Progress event: toggles when an atom's second beat is stored, which
+  // needs the framing check of that beat to pass. The centre counts the
+  // toggles (command_crossing), so no count crosses the top.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      atom_event <= 1'b0;
+    end else if (store_beat && beat_index[0]) begin
+      atom_event <= !atom_event;
+    end
+  end
+
   // ready
+  // atom_in_valid also goes straight to this register, so that ready stays
+  // high until a beat is taken, whatever the sender's pattern of offers.
+  logic taking;
+
+  assign taking = atom_in_valid && atom_in_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       atom_in_ready <= 1'b0;
     end else begin
-      atom_in_ready <= !atom_in_ready && (running_next && spread && !atom_full_next || draining_next);
+      atom_in_ready <= !taking && (running_next && spread && !atom_full_next || draining_next);
     end
   end
 

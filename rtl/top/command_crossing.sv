@@ -18,14 +18,16 @@ module command_crossing (
   output logic         run_pending,
   output logic         command_arrived,
   output logic         abort_event,
-  output logic         apb_reset_seen,
+  output logic         apb_in_reset,
   output logic [191:0] cfg_box,
   output logic [95:0]  cfg_origin,
   output logic [8:0]   last_atom,
   // status toward the APB side
   input  logic [8:0]   status,
+  input  logic         atom_event,
+  input  logic         result_event,
   output logic         status_send,
-  output logic [9:0]   status_data,
+  output logic [29:0]  status_data,
   input  logic         status_ack
 );
 
@@ -33,7 +35,6 @@ module command_crossing (
   // toggles below follow the APB side's while the core is in reset.
   logic run_request_synced;
   logic abort_request_synced;
-  logic apb_in_reset;
   logic status_ack_synced;
 
   pme_sync u_run_request_sync (
@@ -69,6 +70,7 @@ module command_crossing (
   localparam int HOLD_CYCLES = 48;
 
   logic [5:0] hold_count;
+  logic       apb_reset_seen;
 
   always_ff @(posedge clk) begin
     if (apb_in_reset) begin
@@ -124,13 +126,48 @@ module command_crossing (
 
   assign abort_event = abort_request_synced != abort_seen && !apb_reset_seen && !rst;
 
+  // progress counters
+  // Each counts the toggles of its event flop at the source: atoms stored
+  // and results sent in the current or last run, cleared when a run starts.
+  // An event flop toggles at most every other cycle, so one compare a cycle
+  // sees every toggle.
+  logic       atom_event_seen;
+  logic       result_event_seen;
+  logic [9:0] progress_atoms;
+  logic [9:0] progress_results;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      atom_event_seen   <= 1'b0;
+      result_event_seen <= 1'b0;
+      progress_atoms    <= '0;
+      progress_results  <= '0;
+    end else begin
+      atom_event_seen   <= atom_event;
+      result_event_seen <= result_event;
+      if (take) begin
+        progress_atoms <= '0;
+      end else if (atom_event != atom_event_seen) begin
+        progress_atoms <= progress_atoms + 10'd1;
+      end
+      if (take) begin
+        progress_results <= '0;
+      end else if (result_event != result_event_seen) begin
+        progress_results <= progress_results + 10'd1;
+      end
+    end
+  end
+
   // status sender
+  // The word is held while status_send toggles: bits 9:0 are the request
+  // seen and the sequencer's status, bits 19:10 and 29:20 the progress
+  // counts, all of one cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       status_send <= status_ack_synced;
     end else if (status_send == status_ack_synced) begin
       status_send <= !status_send;
-      status_data <= {request_seen, status};
+      status_data <= {progress_results, progress_atoms, request_seen, status};
     end
   end
 

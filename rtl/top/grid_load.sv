@@ -1,10 +1,11 @@
 // Grid load port. Each potential beat is sent with gin_valid to the engine
 // that owns its row. grid_in_ready is a register, so it comes from the count
-// of beats taken and the one that may be on its way, and never lets in more
-// than the grid's 1,024 beats. Beats offered outside WAIT and LOAD are stale
-// and are discarded through their last flag, as are the rest of a stream
-// after a framing error. While discarding, ready is high only every other
-// cycle, so nothing past the sender's last flag is taken.
+// of beats taken and the one being taken on this edge, and never lets in more
+// than the grid's 1,024 beats. Beats offered before the last grid_out beat
+// is taken, or outside UNLOAD, WAIT and LOAD, are stale and are discarded
+// through their last flag, as are the rest of a stream after a framing
+// error. While discarding, ready falls for one cycle after each beat taken,
+// so nothing past the sender's last flag is taken.
 module grid_load (
   input  logic         clk,
   input  logic         grid_clk,
@@ -13,6 +14,8 @@ module grid_load (
   input  logic         aborting,
   input  logic         waiting,
   input  logic         load,
+  input  logic         clearing,
+  input  logic         unload_finished,
   input  logic         step_start,
   input  logic         settled,
   // port
@@ -61,7 +64,14 @@ module grid_load (
   logic        draining_next;
   logic        stale;
   logic        stale_next;
-  logic        stale_start;
+  logic        stale_window;
+  logic        stale_offer;
+  logic        stale_offer_next;
+  logic        stale_ready;
+  logic        stale_ready_next;
+  logic        stale_taken;
+  logic        stale_beat;
+  logic        taking;
   logic [10:0] beat_index;
   logic [10:0] index_next;
   logic        final_beat;
@@ -72,8 +82,17 @@ module grid_load (
   assign final_beat = beat_index == 11'd1023;
   assign mismatch = last_q != final_beat;
   assign route = beat && running && !mismatch && !flush;
-  assign stale_start = valid_q && !ready_q && !waiting && !load && !draining && !stale;
   assign grid_start = valid_q && !ready_q && waiting && !stale;
+
+  // stale beats
+  // A new stale frame is taken only once an offer has been seen in the
+  // window, and ready then stays up until a beat comes, so an offer that is
+  // withdrawn is never taken. CLEAR is left out of the window: after an abort
+  // the sender has that long to withdraw the rest of its frame. stale holds
+  // from a stale beat without the last flag to the one with it.
+  assign taking = grid_in_valid && grid_in_ready;
+  assign stale_window = !waiting && !load && !clearing && !draining && !unload_finished;
+  assign stale_beat = beat && stale_taken;
 
   always_comb begin
     running_next = running;
@@ -95,11 +114,11 @@ module grid_load (
     end else if (beat && draining && last_q) begin
       draining_next = 1'b0;
     end
-    if (stale_start) begin
-      stale_next = 1'b1;
-    end else if (beat && stale && last_q) begin
-      stale_next = 1'b0;
+    if (stale_beat) begin
+      stale_next = !last_q;
     end
+    stale_offer_next = stale_window && !taking && (stale_offer || valid_q && !ready_q);
+    stale_ready_next = stale_next || stale_offer_next;
   end
 
   always_ff @(posedge clk) begin
@@ -107,6 +126,9 @@ module grid_load (
       running       <= 1'b0;
       draining      <= 1'b0;
       stale         <= 1'b0;
+      stale_offer   <= 1'b0;
+      stale_ready   <= 1'b0;
+      stale_taken   <= 1'b0;
       framing_error <= 1'b0;
       stale_seen    <= 1'b0;
       load_complete <= 1'b0;
@@ -115,8 +137,11 @@ module grid_load (
       running       <= running_next;
       draining      <= draining_next;
       stale         <= stale_next;
+      stale_offer   <= stale_offer_next;
+      stale_ready   <= stale_ready_next && !draining_next;
+      stale_taken   <= stale_ready;
       framing_error <= beat && running && mismatch && !flush;
-      stale_seen    <= stale_start;
+      stale_seen    <= stale_beat;
       beat_index    <= index_next;
       if (load && step_start) begin
         load_complete <= 1'b0;
@@ -126,14 +151,17 @@ module grid_load (
     end
   end
 
-  // The beat that may be taken on this edge is counted before it shows.
+  // ready
+  // grid_in_valid also goes straight to this register, so that the beat
+  // taken on this edge is counted before it shows and ready otherwise stays
+  // high until a beat comes.
   always_ff @(posedge clk) begin
     if (rst) begin
       grid_in_ready <= 1'b0;
-    end else if (draining_next || stale_next) begin
-      grid_in_ready <= !grid_in_ready;
+    end else if (draining_next || stale_ready_next) begin
+      grid_in_ready <= !taking;
     end else begin
-      grid_in_ready <= load && settled && running_next && (grid_in_ready ? index_next < 11'd1023 : !index_next[10]);
+      grid_in_ready <= load && settled && running_next && (taking ? index_next < 11'd1023 : !index_next[10]);
     end
   end
 

@@ -23,7 +23,8 @@ module grid_unload
   input  logic         grid_out_ready,
   output logic [127:0] grid_out_data,
   output logic         grid_out_last,
-  output logic         unload_done
+  output logic         unload_done,
+  output logic         unload_finished
 );
 
   // Round trip: credit register, CREDIT_TO_BEAT, merge register, FIFO write
@@ -152,11 +153,17 @@ module grid_unload
   assign grid_out_data = stage_data[127:0];
   assign grid_out_last = stage_data[128];
 
+  // last beat taken, on this edge or before
+  logic last_taking;
+
+  assign last_taking = stage_valid && grid_out_ready && stage_data[128];
+  assign unload_finished = last_taking || unload_done;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       unload_done <= 1'b0;
     end else begin
-      unload_done <= stage_valid && grid_out_ready && stage_data[128];
+      unload_done <= last_taking;
     end
   end
 

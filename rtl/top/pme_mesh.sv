@@ -91,7 +91,7 @@ module pme_mesh (
   logic [95:0]  snapshot_origin;
   logic [9:0]   snapshot_count;
   logic         status_send;
-  logic [9:0]   status_data;
+  logic [29:0]  status_data;
   logic         status_ack;
 
   apb_regs u_apb_regs (
@@ -119,12 +119,14 @@ module pme_mesh (
   );
 
   // command and status crossings
+  logic         atom_event;
+  logic         result_event;
   logic         take;
   logic         withdraw;
   logic         run_pending;
   logic         command_arrived;
   logic         abort_event;
-  logic         apb_reset_seen;
+  logic         apb_in_reset;
   logic [191:0] cfg_box;
   logic [95:0]  cfg_origin;
   logic [8:0]   last_atom;
@@ -146,11 +148,13 @@ module pme_mesh (
     .run_pending    (run_pending),
     .command_arrived(command_arrived),
     .abort_event    (abort_event),
-    .apb_reset_seen (apb_reset_seen),
+    .apb_in_reset   (apb_in_reset),
     .cfg_box        (cfg_box),
     .cfg_origin     (cfg_origin),
     .last_atom      (last_atom),
     .status         (status),
+    .atom_event     (atom_event),
+    .result_event   (result_event),
     .status_send    (status_send),
     .status_data    (status_data),
     .status_ack     (status_ack)
@@ -171,6 +175,7 @@ module pme_mesh (
   logic       unload;
   logic       waiting;
   logic       load;
+  logic       clearing;
   logic       gather;
   logic       gather_mode;
   logic       step_start;
@@ -185,7 +190,7 @@ module pme_mesh (
     .run_pending       (run_pending),
     .command_arrived   (command_arrived),
     .abort_event       (abort_event),
-    .apb_reset_seen    (apb_reset_seen),
+    .apb_in_reset      (apb_in_reset),
     .take              (take),
     .withdraw          (withdraw),
     .atom_framing_error(atom_framing_error),
@@ -202,6 +207,7 @@ module pme_mesh (
     .unload            (unload),
     .waiting           (waiting),
     .load              (load),
+    .clearing          (clearing),
     .gather            (gather),
     .gather_mode       (gather_mode),
     .step_start        (step_start),
@@ -239,7 +245,8 @@ module pme_mesh (
     .atom_ready   (atom_ready),
     .atom_data    (atom_data),
     .framing_error(atom_framing_error),
-    .draining     (atom_draining)
+    .draining     (atom_draining),
+    .atom_event   (atom_event)
   );
 
   // frame transform
@@ -485,10 +492,13 @@ module pme_mesh (
     .result_data (result_data),
     .result_last (result_last),
     .slot_release(slot_release),
-    .results_done(results_done)
+    .results_done(results_done),
+    .result_event(result_event)
   );
 
   // grid ports
+  logic unload_finished;
+
   grid_unload u_grid_unload (
     .clk           (grid_clk),
     .rst           (rst),
@@ -502,31 +512,34 @@ module pme_mesh (
     .grid_out_valid(grid_out_valid),
     .grid_out_ready(grid_out_ready),
     .grid_out_data (grid_out_data),
-    .grid_out_last (grid_out_last),
-    .unload_done   (unload_done)
+    .grid_out_last  (grid_out_last),
+    .unload_done    (unload_done),
+    .unload_finished(unload_finished)
   );
 
   grid_load u_grid_load (
-    .clk          (clk),
-    .grid_clk     (grid_clk),
-    .rst          (rst),
-    .flush        (flush),
-    .aborting     (aborting),
-    .waiting      (waiting),
-    .load         (load),
-    .step_start   (step_start),
-    .settled      (settled),
-    .grid_in_valid(grid_in_valid),
-    .grid_in_ready(grid_in_ready),
-    .grid_in_data (grid_in_data),
-    .grid_in_last (grid_in_last),
-    .gin_valid    (gin_valid),
-    .gin_data     (gin_data),
-    .grid_start   (grid_start),
-    .load_complete(load_complete),
-    .framing_error(grid_framing_error),
-    .draining     (grid_draining),
-    .stale_seen   (stale_grid_seen)
+    .clk            (clk),
+    .grid_clk       (grid_clk),
+    .rst            (rst),
+    .flush          (flush),
+    .aborting       (aborting),
+    .waiting        (waiting),
+    .load           (load),
+    .clearing       (clearing),
+    .unload_finished(unload_finished),
+    .step_start     (step_start),
+    .settled        (settled),
+    .grid_in_valid  (grid_in_valid),
+    .grid_in_ready  (grid_in_ready),
+    .grid_in_data   (grid_in_data),
+    .grid_in_last   (grid_in_last),
+    .gin_valid      (gin_valid),
+    .gin_data       (gin_data),
+    .grid_start     (grid_start),
+    .load_complete  (load_complete),
+    .framing_error  (grid_framing_error),
+    .draining       (grid_draining),
+    .stale_seen     (stale_grid_seen)
   );
 
 endmodule

@@ -19,7 +19,9 @@ module result_stream (
   output logic         result_last,
   // slot and step events
   output logic         slot_release,
-  output logic         results_done
+  output logic         results_done,
+  // progress count: toggles for each result sent
+  output logic         result_event
 );
 
   localparam int ENTRIES = 4;
@@ -104,6 +106,18 @@ module result_stream (
     end else begin
       slot_release <= stage_valid && result_ready && stage_data[129];
       results_done <= stage_valid && result_ready && stage_data[128];
+    end
+  end
+
+  // Progress event: toggles a cycle after a result's fifth beat is taken on
+  // the port. It follows slot_release, so that the unregistered
+  // result_ready gets no new load. The centre counts the toggles
+  // (command_crossing).
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_event <= 1'b0;
+    end else if (slot_release) begin
+      result_event <= !result_event;
     end
   end
 

@@ -14,7 +14,7 @@ module sequencer
   input  logic       run_pending,
   input  logic       command_arrived,
   input  logic       abort_event,
-  input  logic       apb_reset_seen,
+  input  logic       apb_in_reset,
   output logic       take,
   output logic       withdraw,
   // unit events
@@ -33,6 +33,7 @@ module sequencer
   output logic       unload,
   output logic       waiting,
   output logic       load,
+  output logic       clearing,
   output logic       gather,
   output logic       gather_mode,
   output logic       step_start,
@@ -80,11 +81,15 @@ module sequencer
   logic       run_active;
   logic       framing_error;
   logic       abort_now;
+  logic       flush_tail;
 
   assign run_active = step inside {STEP_SPREAD, STEP_UNLOAD, STEP_WAIT, STEP_LOAD, STEP_GATHER};
   assign abort_now = abort_event && (run_active || step == STEP_DRAIN);
   assign framing_error = atom_framing_error || grid_framing_error;
-  assign withdraw = abort_now;
+
+  // An abort withdraws a pending run command in every step, and in IDLE it
+  // wins over a command that arrives with it.
+  assign withdraw = abort_event;
 
   // next step
   always_comb begin
@@ -109,7 +114,7 @@ module sequencer
         end
 
         STEP_IDLE: begin
-          if (run_pending) begin
+          if (run_pending && !abort_event) begin
             take = 1'b1;
             step_next = STEP_SPREAD;
           end
@@ -178,6 +183,7 @@ module sequencer
       step_start  <= 1'b0;
       entry_count <= '0;
       flush       <= 1'b0;
+      flush_tail  <= 1'b0;
       aborting    <= 1'b0;
       engine_run  <= 1'b1;
       gather_mode <= 1'b0;
@@ -187,6 +193,7 @@ module sequencer
       finishing   <= finishing_next;
       step_start  <= step_next != step;
       flush       <= abort_now || framing_error;
+      flush_tail  <= flush;
       aborting    <= abort_now;
       engine_run  <= !(step_next inside {STEP_IDLE, STEP_WAIT, STEP_DRAIN}) || timer_next != '0;
       if (step_next != step) begin
@@ -224,12 +231,17 @@ module sequencer
   assign waiting = step == STEP_WAIT;
   assign load = step == STEP_LOAD;
   assign gather = step == STEP_GATHER;
+  assign clearing = step == STEP_CLEAR;
   assign settled = entry_count == 2'd3;
 
-  assign transform_enable = spread || gather || flush;
-  assign stream_enable = spread || gather || flush;
-  assign reduce_enable = gather || flush;
-  assign grid_enable = unload || load || flush;
+  // The gated clocks run for one edge after the flush edge. A port can hand
+  // over a beat on the flush edge itself, and the registers that record that
+  // handover must clear again before their clock stops, or the next run
+  // would start with them set.
+  assign transform_enable = spread || gather || flush || flush_tail;
+  assign stream_enable = spread || gather || flush || flush_tail;
+  assign reduce_enable = gather || flush || flush_tail;
+  assign grid_enable = unload || load || flush || flush_tail;
 
   // run flags
   logic done;
@@ -239,8 +251,10 @@ module sequencer
   logic aborted;
   logic stale_grid;
 
+  // Only the APB reset itself clears the flags, not the hold after it that
+  // keeps the command toggles back.
   always_ff @(posedge clk) begin
-    if (rst || apb_reset_seen || take || command_arrived) begin
+    if (rst || apb_in_reset || take || command_arrived) begin
       done         <= 1'b0;
       failed       <= 1'b0;
       atom_framing <= 1'b0;
