@@ -445,7 +445,9 @@ Review of the PROGRESS register for release 1.2
 The register that release 1.2 adds (``PROGRESS``, :doc:`interface`) and
 the ECO that builds it on release 1.1's routed top were worked through
 before the change was made. Runs named ``pme_mesh_progress-*`` are the ECO's
-records in ``runs/``.
+records in ``runs/``. Release 1.2 is laid out by the flow with the register in
+the RTL. The ECO in ``eco/`` runs at commit d1dee99, and ER-3 to ER-5 apply
+to it only.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +512,7 @@ records in ``runs/``.
        new gates and nets get new names. A register whose cone changed keeps
        its instance, place and clock, and only its D cone is reconnected.
      - signoff equivalence of the ECO configuration
-       (``signoff/pme_mesh_progress.toml``) against the patched synthesis.
+       (``eco/pme_mesh_progress.toml``) against the patched synthesis.
    * - ER-5
      - A repair that upsizes an existing gate on a path that lost a few ps
        to new load meets locked neighbours and fillers in a routed database:

@@ -164,10 +164,10 @@ gather and 32 in spread.
 
 Forming ``T6`` and ``T10`` at the start of ``SPREAD`` holds up the second
 atom. The atom port takes the first atom at once and no other until the
-tables are formed. With ``atom_in_valid`` held high, the second atom's beat 0
-is taken 1,233 cycles after the edge where the core takes the run command and
-``STATE`` leaves ``IDLE`` (RTL simulation), and the port waits no longer than
-that for the tables. The 36-cycle throughput holds for each further atom.
+tables are formed. With ``atom_in_valid`` held high, beat 0 of the first atom
+is taken two cycles after the core takes the run command, and beat 0 of the
+second 1,231 cycles after that (the bench's ``second_atom_cycles``, run
+release-4). The 36-cycle throughput holds for each further atom.
 
 Atom store
 ----------

@@ -8,8 +8,7 @@
 # A level's views are taken from the flow's folder (--from, default build/LEVEL)
 # and from signoff's run of that level (--signoff, default build/signoff).
 # --top-run names the top's signoff run and build folder where they are not
-# pme_mesh's own: pme_mesh_progress for release 1.2's ECO, whose placement and
-# clock tree are release 1.1's.
+# pme_mesh's own.
 
 set -u
 cd "$(dirname "$0")/.."

@@ -1709,6 +1709,7 @@ module pme_mesh_tb;
       $display("FIGURE gather_cycles_per_atom %0.3f", gather);
       $display("FIGURE load_start_ns %0.3f", atom_transfer_time[2 * 63 + 1]);
       $display("FIGURE load_end_ns %0.3f", atom_transfer_time[2 * 447 + 1]);
+      $display("FIGURE second_atom_cycles %0d", atom_transfer_cycle[2] - atom_transfer_cycle[0]);
       spread_step = gridout_first_cycle - atom_transfer_cycle[0];
       gather_step = result_beat4_cycle[count - 1] - grid_in_last_cycle;
     end
