@@ -53,6 +53,7 @@ pme_mesh_progress-2    final (ECO)      +2.6      0             +0.7   0        
 pme_mesh_progress-3    whole signoff    +1.8      0             +0.7   0         44   92,094
 pme_mesh_progress-4    whole signoff    +2.0      0             +0.5   0         0    92,099
 pme_mesh_progress-5    final (ECO)      +0.5      0             +0.7   0         0    92,096
+port-faults-1          bench            -         -             -      -         -    -
 =====================  ===============  ========  ============  =====  ========  ===  ===========
 
 Each run has a record beside this file, except pme_mesh-place-2 and
