@@ -4,20 +4,21 @@ grid_engine,bench_idle_end_ns,41614.1
 grid_engine,bench_idle_start_ns,39634.4
 grid_engine,bench_load_end_ns,9710.54
 grid_engine,bench_load_start_ns,3192.53
+grid_engine,bench_second_atom_cycles,1231
 grid_engine,bench_spread_accept_cycles_per_atom,18
 grid_engine,bench_spread_cycles_per_atom,36
-grid_engine,cell_area_um2,7938.96
+grid_engine,cell_area_um2,7954.5
 grid_engine,core_area_um2,17405.7
 grid_engine,die_area_um2,17992.1
 grid_engine,excepted_endpoints,0
 grid_engine,exceptions,2
-grid_engine,hold_slack_ns,0.000327
+grid_engine,hold_slack_ns,0.009895
 grid_engine,period_ns,0.943
-grid_engine,power_mw,58.6608
-grid_engine,setup_slack_ns,0.00793
+grid_engine,power_mw,58.8747
+grid_engine,setup_slack_ns,0.013502
 grid_engine,synth_cells,53433
 grid_engine,timed_endpoints,28818
-grid_engine,wire_length_um,348363
+grid_engine,wire_length_um,350144
 pme_mesh,bench_gather_cycles_per_atom,36
 pme_mesh,bench_idle_end_ns,41614.1
 pme_mesh,bench_idle_start_ns,39634.4

@@ -1,0 +1,62 @@
+release-4: release 1.2 built from an empty build and signed off
+===============================================================
+
+Release 1.2's layouts were built from an empty ``build/`` on a new machine,
+with the thread counts that ``scripts/signoff.sh`` pins. The partition was
+built first by ``make gds LEVEL=grid_engine THREADS=8`` and ``make abstract
+LEVEL=grid_engine`` on commit e2febfa (67 minutes, beside the bench runs of
+port-faults-1), and ``make signoff`` then ran whole on commit 97a0fe3, whose
+layout inputs are those of e2febfa: it found the partition's stages up to
+date and built the rest. No input of a layout stage changed while it ran.
+
+Partition
+---------
+
+``grid_engine``'s RTL and scripts are those of release 1.1, and its signoff
+run gave release-3's figures:
+
+.. code-block:: none
+
+   SIGNOFF PASS grid_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.013502 hold_slack_ns=0.009895 power_mw=58.875 die_area_um2=17992
+
+The final partition has 58,274 logic cells, 6.3% of them SLVT, at 53%
+utilisation. The flow's own final report reads -17.3 ps, on a path from
+``scan_en``, which the flow's mode leaves free and both signed-off modes
+hold constant.
+
+Top: placement, clock tree and route
+------------------------------------
+
+The top's synthesis gave 92,397 cells (release-3: 91,445). The flow's own
+timing, setup at SS and hold at FF, by stage:
+
+==================  ==========  ==========  ============  ======
+stage               setup (ps)  hold (ps)   logic cells   SLVT
+==================  ==========  ==========  ============  ======
+global placement    -175.3      -           91,479        11.5%
+placement           +5.0        -           92,116        11.4%
+clock tree          +0.5        +10.0       100,013       10.6%
+global route        +10.3       -           100,975       10.7%
+final (Vt swapped)  +1.8        +3.7        100,975       10.9%
+==================  ==========  ==========  ============  ======
+
+Global routing had no overflow (23.0% of the resources used). The detailed
+route went from 18,078 markers through 2,547, 1,456 and 34 to 0 in 1 hour 48
+minutes (release-3: 74 minutes), with 32.9 GB at its peak. The Vt swap:
+
+.. code-block:: none
+
+   vt_swap: before, setup -24.1 ps, hold 7.3 ps
+   vt_swap: setup round 1, 140 cells, setup 1.8 ps, hold 7.3 ps
+   vt_swap: crossings of 4 blocks, worst setup 19.9 ps, margin 25 ps
+   vt_swap: crossing round 1, 11 cells, crossing setup 35.1 ps, setup 1.8 ps, hold 7.3 ps
+   vt_swap: 2 slew drivers swapped
+   vt_swap: 153 cells swapped, 0 undone for hold, setup 1.8 ps, hold 7.3 ps
+
+The final top has 100,975 logic cells, 10.9% of them SLVT, on 92,045 um2
+(74% of the core), against release-3's 100,446 and 10.7% on 92,025 um2.
+Placement with its timing repair took longer than in release-3 (the
+``pme_mesh_cts`` step 58 minutes against 35), most of it in the placer's two
+timing-driven rounds, which ran beside the partition's signoff run. The
+layout picture is ``pme_mesh-release-4.png``.
