@@ -792,13 +792,11 @@ with no top register between. The longest chain takes 46.5 us a load at
 10 ns. ``make scan-shift`` shifted a pattern through all 20 chains of the
 final netlists of run pme_mesh-signoff-2 with no failure (run flat-timing-6).
 
-Release 1.2 (not declared) adds 64 scan flops at the top for ``PROGRESS``:
-49 on ``clk``, shared 15, 15 and 14 among chains 16 to 18 so that they end
-at 4,668, 4,669 and 4,668 flops, and 20 on ``apb_clk`` (chain 19, 677
-flops), runs pme_mesh_progress-3 and -4 (the same placement). The longest
-chain grows from 4,654 to 4,669 flops, so a load takes 46.7 us at 10 ns.
-``scripts/scan_shift.py`` shifted a pattern through all 20 chains of the
-final netlists of both runs with no failure.
+In release 1.2 the top's own chains hold 4,669, 4,670 and 4,670 flops on
+``clk`` (chains 16 to 18) and 677 on ``apb_clk`` (chain 19), run release-4.
+The longest chain is 4,670 flops, so a load takes 46.7 us at 10 ns. ``make
+scan-shift`` shifted a pattern through all 20 chains of that run's final
+netlists with no failure.
 
 In shift (``SIGNOFF_MODE=shift``) ``scan_en`` is held high, every clock gate
 is open, and ``clk`` and ``apb_clk`` both run at 10 ns. Each chain shifts on

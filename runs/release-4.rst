@@ -60,3 +60,41 @@ Placement with its timing repair took longer than in release-3 (the
 ``pme_mesh_cts`` step 58 minutes against 35), most of it in the placer's two
 timing-driven rounds, which ran beside the partition's signoff run. The
 layout picture is ``pme_mesh-release-4.png``.
+
+Project checks
+--------------
+
+The project's own checks of ``scripts/signoff.sh`` were also run by hand,
+with the same make targets, beside the top's signoff run once its
+extraction was written, so that their results were in before the script
+reached them:
+
+.. code-block:: none
+
+   PASS  scan_shift_grid_engine (37 s)
+   PASS  scan_shift_pme_mesh (161 s)
+   PASS  figures_grid_engine (7 s)
+   PASS  figures_pme_mesh (18 s)
+   PASS  xcheck (80 s)
+   PASS  flat_timing (536 s)
+   PASS  power_windows (864 s)
+
+Scan shift passed through all 20 chains of both final netlists (the top's
+own chains 4,669, 4,670, 4,670 and 677 flops). SLVT shares are 6.28% and
+10.85% (``level_figures.py``). Flat timing across the four engine copies:
+
+==========================  ===========  ===========
+figure                      release-3    release-4
+==========================  ===========  ===========
+func SS setup               -            +1.8 ps
+func SS hold                -            +26.3 ps
+func FF hold                -            +7.3 ps
+core skew, SS / FF          80.1 / 70.1  68.1 / 56.6
+==========================  ===========  ===========
+
+Core skew at SS is under release 1.1's goal of 70 ps, which release-3
+missed at 80.1 ps. No clock script changed, so the cause is in this
+layout's placement and tree, and it was not looked into. In the workload's
+windows the standard cells draw 298.6 mW at full load and 4.17 mW idle,
+1.40% (limit 15%), with 99.9% of the registers matched to the RTL's
+activity.
