@@ -98,3 +98,40 @@ layout's placement and tree, and it was not looked into. In the workload's
 windows the standard cells draw 298.6 mW at full load and 4.17 mW idle,
 1.40% (limit 15%), with 99.9% of the registers matched to the RTL's
 activity.
+
+Top: signoff
+------------
+
+``signoff run signoff/pme_mesh.toml -j 8 --record`` on the final top, from
+``make signoff``. These checks had passed, none had failed, and the timing
+audit and the clocks, routing and constraint checks were still running when
+this record was written:
+
+.. code-block:: none
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  design       14 of 14 items passed, 76 s
+   PASS  bench        16 of 16 items passed, 127 s
+   PASS  structure    6 of 6 items passed, 136 s
+   PASS  coverage     4 of 4 items passed, 214 s
+   PASS  placement    4 of 4 items passed, 258 s
+   PASS  crossings    8 of 8 items passed, 826 s
+   PASS  equiv        6 of 6 items passed, 902 s
+   PASS  grid         7 of 7 items passed, 1103 s
+   PASS  gatesim      24 of 24 items passed, 1177 s
+   PASS  rtl          7 of 7 items passed, 1414 s
+   PASS  mutants      3 of 3 items passed, 1614 s
+   PASS  lvs          7 of 7 items passed, 1831 s
+   PASS  power        4 of 4 items passed, 2886 s
+   PASS  macros       11 of 11 items passed, 3713 s
+   PASS  parasitics   3 of 3 items passed, 3994 s
+   PASS  electrical   13 of 13 items passed, 3994 s
+   PASS  slack        36 of 36 items passed, 3999 s
+   PASS  corners      11 of 11 items passed, 4000 s
+   PASS  drc          3 of 3 items passed, 4113 s
+   PASS  ir           2 of 2 items passed, 4758 s
+
+Not done in this run: the top's verdict, the IR-drop sum of the two levels
+(it reads the top's finished run), the script's own pass of the project
+checks after the signoff run, and the hand-off.
