@@ -55,7 +55,7 @@ pme_mesh_progress-4    whole signoff    +2.0      0             +0.5   0        
 pme_mesh_progress-5    final (ECO)      +0.5      0             +0.7   0         0    92,096
 port-faults-1          bench            -         -             -      -         -    -
 release-4 (grid)       whole signoff    +13.5     0             +9.9   0         0    9,146
-release-4 (top)        final (routed)   +1.8      0             +3.7   0         0    92,045
+release-4 (top)        whole signoff    +1.8      0             +7.3   0         0    92,045
 =====================  ===============  ========  ============  =====  ========  ===  ===========
 
 Each run has a record beside this file, except pme_mesh-place-2 and

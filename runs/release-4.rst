@@ -102,10 +102,10 @@ activity.
 Top: signoff
 ------------
 
-``signoff run signoff/pme_mesh.toml -j 8 --record`` on the final top, from
-``make signoff``. These checks had passed, none had failed, and the timing
-audit and the clocks, routing and constraint checks were still running when
-this record was written:
+``make signoff`` went on to ``signoff run signoff/pme_mesh.toml -j 8
+--record`` on the final top. These checks had passed, none had failed, and
+the timing audit and the clocks, routing and constraint checks were still
+running when the session's end stopped it:
 
 .. code-block:: none
 
@@ -132,6 +132,79 @@ this record was written:
    PASS  drc          3 of 3 items passed, 4113 s
    PASS  ir           2 of 2 items passed, 4758 s
 
-Not done in this run: the top's verdict, the IR-drop sum of the two levels
-(it reads the top's finished run), the script's own pass of the project
-checks after the signoff run, and the hand-off.
+The build survived the stop. The same command was run again on it, whole
+and alone, with nothing else on the machine but the project checks below,
+and took 116 minutes. No input of the top's layout or signoff
+configuration had changed (the commits after 97a0fe3 change documents and
+records only):
+
+.. code-block:: none
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  bench        16 of 16 items passed, 135 s
+   PASS  design       14 of 14 items passed, 136 s
+   PASS  structure    6 of 6 items passed, 141 s
+   PASS  coverage     4 of 4 items passed, 225 s
+   PASS  equiv        6 of 6 items passed, 484 s
+   PASS  placement    4 of 4 items passed, 582 s
+   PASS  rtl          7 of 7 items passed, 927 s
+   PASS  gatesim      24 of 24 items passed, 1064 s
+   PASS  mutants      3 of 3 items passed, 1216 s
+   PASS  crossings    8 of 8 items passed, 1217 s
+   PASS  power        4 of 4 items passed, 1732 s
+   PASS  grid         7 of 7 items passed, 1901 s
+   PASS  lvs          7 of 7 items passed, 3934 s
+   PASS  parasitics   3 of 3 items passed, 4182 s
+   PASS  electrical   13 of 13 items passed, 4182 s
+   PASS  slack        36 of 36 items passed, 4187 s
+   PASS  corners      11 of 11 items passed, 4188 s
+   PASS  macros       11 of 11 items passed, 4228 s
+   PASS  ir           2 of 2 items passed, 4524 s
+   PASS  exceptions   3 of 3 items passed, 6196 s
+   PASS  clocks       16 of 16 items passed, 6196 s
+   PASS  constrained  19 of 19 items passed, 6197 s
+   PASS  sdc          23 of 23 items passed, 6198 s
+   PASS  drc          3 of 3 items passed, 6284 s
+   PASS  routing      6 of 6 items passed, 6946 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS pme_mesh: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   setup_slack_ns=0.00184 hold_slack_ns=0.007307 power_mw=280.77 synth_cells=92391
+
+Setup is +1.8 ps at SS and hold +7.3 ps at FF, as in the flow's final
+report and in flat timing. Port skew at SS is 31.6 ps (limit 47.2), clock
+skew 63.2 ps, IR drop 1.34% of the supply, and signoff counts 100,996
+placed cells. Mutants: 27 of 30 and 20 of 20 caught, with the three
+survivors of port-faults-1 (README, Weaknesses). The DRC deck ran on 261 of
+the die's 1,302 windows, as signoff draws them.
+
+The project checks of ``scripts/signoff.sh``, by their make targets beside
+and after this run (``build/`` logs, not committed):
+
+.. code-block:: none
+
+   PASS  scan_shift_grid_engine (39 s)
+   PASS  scan_shift_pme_mesh (178 s)
+   PASS  figures_grid_engine (8 s)
+   PASS  figures_pme_mesh (20 s)
+   PASS  xcheck (88 s)
+   PASS  flat_timing (483 s)
+   PASS  power_windows (885 s)
+   PASS  ir_sum
+
+Flat timing and power gave the figures above (setup +1.8 ps, hold +7.3 ps
+at FF, core skew 68.1 ps at SS and 56.6 ps at FF; 1.40% idle). The IR-drop
+sum of the two levels:
+
+.. code-block:: none
+
+   rail    grid_engine %  pme_mesh %   sum %  limit %
+   VDD             0.445       1.300   1.745     2.00 ok
+   VSS             0.457       1.345   1.802     2.00 ok
+   IR SUM PASS
+
+Not done: the script's own pass of the project checks (the checks ran by
+their make targets, one by one).
+
+The hand-off of both levels from this build is run handoff-4.

@@ -24,21 +24,22 @@ pme_mesh,bench_idle_end_ns,41614.1
 pme_mesh,bench_idle_start_ns,39634.4
 pme_mesh,bench_load_end_ns,9710.54
 pme_mesh,bench_load_start_ns,3192.53
+pme_mesh,bench_second_atom_cycles,1231
 pme_mesh,bench_spread_accept_cycles_per_atom,18
 pme_mesh,bench_spread_cycles_per_atom,36
-pme_mesh,cell_area_um2,14672.3
+pme_mesh,cell_area_um2,14256.4
 pme_mesh,core_area_um2,123885
 pme_mesh,die_area_um2,125430
-pme_mesh,excepted_endpoints,1268
+pme_mesh,excepted_endpoints,1348
 pme_mesh,exceptions,8
-pme_mesh,hold_slack_ns,0.005263
+pme_mesh,hold_slack_ns,0.007307
 pme_mesh,max_delays_ns,0.943
 pme_mesh,period_ns,0.943
-pme_mesh,power_mw,281.973
-pme_mesh,setup_slack_ns,0.004387
-pme_mesh,synth_cells,91445
-pme_mesh,timed_endpoints,63318
-pme_mesh,wire_length_um,936556
+pme_mesh,power_mw,280.766
+pme_mesh,setup_slack_ns,0.00184
+pme_mesh,synth_cells,92391
+pme_mesh,timed_endpoints,63632
+pme_mesh,wire_length_um,928271
 pme_mesh_progress,bench_gather_cycles_per_atom,36
 pme_mesh_progress,bench_idle_end_ns,41614.1
 pme_mesh_progress,bench_idle_start_ns,39634.4
