@@ -403,29 +403,32 @@ atom-store column (551 to 827 registers over about 200 um) and their taps
 are 100 um of wire beyond a segment driver that is itself 100 um from the
 split.
 
-On the routed top of release 1.1 (run release-3, final database with the
-flow's extraction):
+On the routed top of release 1.2 (run release-4, final database with the
+flow's extraction, ``scripts/clock_figures.tcl``), against that of release
+1.1 (run release-3):
 
-=============================================  ===========  ===========
-final top (release-3)                          SS           FF
-=============================================  ===========  ===========
-transition at the engines' clock pins (ps)     12.1-13.3    7.9-8.8
-engines' clock pins (ps)                       263.8-269.1  173.1-177.4
-top registers, latest less earliest (ps)       76.7         51.8
-core skew with the engines' registers (ps)     76.7         51.8
-worst uncommon clock path, top to top (ps)     371.8        225.1
-its derate loss (ps)                           34.5         21.5
-=============================================  ===========  ===========
+=============================================  ===========  ===========  ===========  ===========
+final top                                      SS, 1.2      FF, 1.2      SS, 1.1      FF, 1.1
+=============================================  ===========  ===========  ===========  ===========
+transition at the engines' clock pins (ps)     11.7-13.3    7.6-8.7      12.1-13.3    7.9-8.8
+engines' clock pins (ps)                       263.4-273.4  172.8-181.0  263.8-269.1  173.1-177.4
+top registers, latest less earliest (ps)       68.1         52.3         76.7         51.8
+core skew with the engines' registers (ps)     68.1         56.7         76.7         51.8
+worst uncommon clock path, top to top (ps)     372.8        226.9        371.8        225.1
+its derate loss (ps)                           34.1         20.8         34.5         21.5
+=============================================  ===========  ===========  ===========  ===========
 
 Through the engines' late models their registers lie inside the top's
-window at both corners. Flat timing of the same run, with the engines'
-own netlists, puts them up to 597.6 ps at SS and gives a core skew of
-80.1 ps at SS and 70.1 ps at FF (94.0 and 78.2 ps in release 1.0). At SS
-that grew from 69.4 ps at global route (run pme_mesh-clock-2), over the
-goal of 70 ps and within the limit of 100 ps: the earliest registers are on
-the grid gate's clone ``e3_1`` (517.5 ps) and the latest top registers on
-the grid gate's own tree in the centre, whose 524 registers spread over
-63.5 ps up to 594.2 ps.
+window at SS (534.5 to 578.7 ps, the top's 516.6 to 584.6 ps). At FF the
+latest of them (373.1 ps, ``u_engine0``) come 4.4 ps after the latest top
+register. Flat timing of the same run, with the engines' own netlists,
+gives a core skew of 68.1 ps at SS and 56.6 ps at FF (release 1.1: 80.1
+and 70.1 ps), within the limit of 100 ps and, at SS, under release 1.1's
+goal of 70 ps. The earliest registers are on the reduce gate's clone
+``w4_3`` (516.6 ps) and the latest on the grid gate's clone ``e2``, whose
+500 registers spread over 59.4 ps up to 584.6 ps. No clock script changed
+from release 1.1: the trees differ because the placement of the changed
+RTL differs, and the cause of the lower skew was not looked into.
 
 Release 1.0
 ~~~~~~~~~~~

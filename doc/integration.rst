@@ -10,13 +10,15 @@ and two atom-store SRAMs, on one supply. The arithmetic is in
 :doc:`specification`, and the stream protocols and registers in
 :doc:`interface`.
 
-Every figure below names the run that made it. The partition's figures come
-from run grid_engine-signoff-6. Run release-1 built both levels from an empty
-build, rebuilding that partition exactly, and run pme_mesh-signoff-2 signed
-off the top it built. The top's outline, pins, supply straps, timing, IR-drop
-and power figures come from that signoff run, from flat timing of the same
-netlists and parasitics (run flat-timing-6) and from their hand-off (run
-handoff-2).
+Every figure below names the run that made it. They are those of release
+1.2: run release-4 built both levels from an empty build and signed off both
+(SIGNOFF PASS), flat timing across the engine copies and the IR-drop sum of
+the two levels passed on the same netlists and parasitics, and run
+handoff-4 handed both levels off. The outline, pins, supply straps and
+bumps are those of release 1.0 (runs grid_engine-signoff-6 and
+pme_mesh-signoff-2), which releases 1.1 and 1.2 keep: release-4's signoff
+runs read the same dies, and its check of the bump points against the
+routed top passed.
 
 Hand-off
 --------
@@ -96,15 +98,15 @@ the SDC names and the netlist lacks fails the hand-off.
    * - instances off the approved list, every netlist and GDS of both
        levels
      - 0
-     - handoff-2
+     - handoff-4
    * - ``grid_engine`` read back at TT, worst setup and hold slack, func
        (shift)
-     - +144.4 and +4.9 ps (+6,875.2 and +55.7 ps)
-     - handoff-2
+     - +129.5 and +16.6 ps (+6,876.0 and +55.7 ps)
+     - handoff-4
    * - ``pme_mesh`` read back at TT, worst setup and hold slack, func
        (shift)
-     - +123.6 and +8.4 ps (+486.1 and +14.5 ps)
-     - handoff-2
+     - +129.8 and +15.6 ps (+463.8 and +23.1 ps)
+     - handoff-4
 
 ASAP7 has one set of RC rules, so the three SPEF files of a level carry the
 same parasitics. The corners differ only in the cells' Liberty.
@@ -293,66 +295,57 @@ that holds its registers. In each engine the clock gate stands at the clock
 pin, and a short trunk leads to one balanced tree. Every clock gate is open
 while ``scan_en`` is high.
 
-Insertion delay of release 1.0, in ps:
+Insertion delay of release 1.2, in ps (run release-4: flat timing across
+the engine copies on both signoff runs' netlists and extraction, and the
+top's signoff run):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 14 14 18
+   :widths: 46 18 18 18
 
    * - figure
      - SS
-     - TT
      - FF
-     - run
-   * - ``clk`` to the top's own registers, mean
-     - 488.1
-     - 363.7
-     - 292.9
-     - pme_mesh-signoff-2
-   * - ``clk`` to every register of both levels, least to most
-     - 477.8 to 571.8
-     -
-     - 284.8 to 363.0
-     - flat-timing-6
+     - from
+   * - ``clk`` to the top's own registers, mean of early and late
+     - 508.1
+     - 314.9
+     - flat timing
+   * - ``clk`` to every register of both levels, late, least to most
+     - 516.6 to 584.6
+     - 316.4 to 373.0
+     - flat timing
    * - core skew across the hierarchy (limit 100)
-     - 94.0
-     -
-     - 78.2
-     - flat-timing-6
+     - 68.1
+     - 56.6
+     - flat timing
    * - port registers, worst from the mean (limit 47.15)
-     - 26.0
-     - 20.8
-     - 17.3
-     - pme_mesh-signoff-2
-   * - ``apb_clk`` to its registers, mean
-     - 192.9
-     - 145.2
-     - 119.7
-     - pme_mesh-signoff-2
-   * - ``grid_engine`` clock pin to its registers, the Liberty's clock-tree
-       path, least to most
-     - 198.4 to 268.6
-     - 147.1 to 206.5
-     - 117.8 to 171.9
-     - grid_engine-signoff-6
-   * - clock slew at the registers, worst (limit 60)
+     - 31.6
      -
-     - 51.9
-     -
-     - pme_mesh-signoff-2
+     - signoff
+   * - ``apb_clk`` to its registers, mean of early and late
+     - 183.3
+     - 116.5
+     - flat timing
+   * - ``grid_engine`` clock pin to its registers, the late model's
+       clock-tree path, least to most
+     - 271.2 to 305.3
+     - 163.0 to 192.1
+     - late models
 
 The mean to the top's own registers is the reference of the port shares. The
 engines' registers are not in it, and on average they see the clock later,
-through their own trees.
+through their own trees. The worst clock slew at the top's registers in its
+signoff run is 45.8 ps (limit 60).
 
-In release 1.1 the engine's late model puts its registers 273.9 to 307.4
-ps after the clock pin at SS and 164.6 to 192.8 ps at FF, at the clock
-transition it was written at (run grid_engine-clock-1). On the routed top
-of release 1.1 the top's registers see ``clk`` 517.5 to 594.2 ps after the
-pin at SS and 319.4 to 371.2 ps at FF, and the engines' registers 534.9 to
-574.4 ps and 336.1 to 369.5 ps, with their pins at 263.8 to 269.1 ps and
-173.1 to 177.4 ps (run release-3, final database with the flow's
-extraction).
+On the routed top of release 1.2, with the flow's extraction and the
+engines' late models (``scripts/clock_figures.tcl``, run release-4), the
+top's registers see ``clk`` 516.6 to 584.6 ps after the pin at SS and 316.4
+to 368.7 ps at FF, and the engines' registers 534.5 to 578.7 ps and 335.8 to
+373.1 ps, with their pins at 263.4 to 273.4 ps and 172.8 to 181.0 ps. The
+engines' models are written at 13, 10 and 8.5 ps of clock transition at
+SS, TT and FF; their pins see 11.7 to 13.3 ps at SS and 7.6 to 8.7 ps at
+FF.
 
 Outline and layers
 ------------------
@@ -473,7 +466,7 @@ IR drop
 Each rail may drop 2% of the supply from the bumps to the cells, at the
 workload's power at TT. The partition takes 0.5% of it and the top the other
 1.5% (``ir_drop_pct`` in the two limits files), and ``make ir-sum`` adds the
-two levels' figures per rail against 2% (it passes in run flat-timing-6).
+two levels' figures per rail against 2% (it passes in run release-4).
 
 .. list-table::
    :header-rows: 1
@@ -485,15 +478,15 @@ two levels' figures per rail against 2% (it passes in run flat-timing-6).
      - sum (2%)
      - runs
    * - VDD
-     - 0.446%
-     - 1.296% (9.07 mV)
-     - 1.742%
-     - grid_engine-signoff-6, pme_mesh-signoff-2
+     - 0.445%
+     - 1.300% (9.10 mV)
+     - 1.745%
+     - release-4
    * - VSS
-     - 0.458%
-     - 1.340% (9.38 mV)
-     - 1.798%
-     - grid_engine-signoff-6, pme_mesh-signoff-2
+     - 0.457%
+     - 1.345% (9.41 mV)
+     - 1.802%
+     - release-4
 
 The drop of the chip's package and bumps comes on top of these.
 
@@ -508,17 +501,17 @@ Power figures
      - value
      - run
    * - top on the bench's workload, the engines as blocks
-     - 282.0 mW
-     - pme_mesh-signoff-2
+     - 280.8 mW
+     - release-4
    * - each ``grid_engine`` on the workload
-     - 58.7 mW
-     - grid_engine-signoff-6
+     - 58.9 mW
+     - release-4
 
 ``make power-figures`` (part of ``make handoff``) takes both levels'
 netlists with their TT parasitics and the activity of the workload run in
 its full-load window (3,192.5 to 9,710.5 ns) and its idle window, 2,100
 cycles with the clock running and no atoms (39,634.4 to 41,614.1 ns). In mW
-(run handoff-2):
+(run handoff-4):
 
 .. list-table::
    :header-rows: 1
@@ -530,27 +523,27 @@ cycles with the clock running and no atoms (39,634.4 to 41,614.1 ns). In mW
      - cells, idle
      - macros, idle
    * - top's own logic
-     - 81.2
+     - 78.5
      - 6.0 + 12.0
-     - 2.77
+     - 3.73
      - 0.26 + 12.0
    * - each ``grid_engine``
-     - 53.8 to 55.0
+     - 54.3 to 55.5
      - 23.4 + 12.0
-     - 0.10
+     - 0.11
      - 0.52 + 12.0
    * - whole block
-     - 299.4
+     - 298.6
      - 99.4 + 60.0
-     - 3.19
+     - 4.17
      - 2.32 + 60.0
 
 Macro power is given twice: as the macros' Liberty views compute it from the
 activity on their pins, and as the value that the signoff limits state for
 each instance (6.0 mW for an atom-store SRAM, 3.0 mW for a register file),
 which signoff adds and which does not follow the window. Neither comes from a
-characterised layout. Idle standard-cell power is 1.06% of full load for the
-whole block, 3.42% for the top's own logic and 0.19% for an engine, whose
+characterised layout. Idle standard-cell power is 1.40% of full load for the
+whole block, 4.75% for the top's own logic and 0.20% for an engine, whose
 clock gate is closed when it has no work (limit 15%).
 
 Abstract and timing models
@@ -564,8 +557,8 @@ way.
 
 * The LEF obstructs every layer that the level uses, over the block. The
   outline is the LEF's ``SIZE``. The Liberty's ``area`` counts cells and
-  macros only (9,039 um2 for ``grid_engine`` against a die of 17,992 um2, run
-  grid_engine-signoff-6).
+  macros only (9,054 um2 for ``grid_engine`` against a die of 17,992 um2, run
+  release-4).
 * Each Liberty holds one corner. Its clock pin carries the level's insertion
   delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the
   level above balances its own registers against it, as the top does for
@@ -576,8 +569,8 @@ way.
   below.
 * The models hold the port arcs only. Slack at the chip with them leaves out
   every path inside the block. Flat timing across both levels is a run of its
-  own (``make flat-timing``). Its last run, flat-timing-6, passes in func and
-  shift mode at SS and FF.
+  own (``make flat-timing``). On release-4's netlists and parasitics it
+  passes in func and shift mode at SS and FF.
 * The port shares count from the mean clock arrival at the level's own
   registers. In a flat session that mean would take in the engines'
   registers and move later, so ``make flat-timing`` cuts the clock at the
@@ -614,8 +607,8 @@ the one clock-pin transition of the model. STA interpolates between these
 points and extrapolates linearly above 500 ps. Against models written at
 30, 100, 225 and 400 ps the tables are within 1.1 ps at SS (run
 edge-agreement-1). The clock-to-output arcs are tabled against the output
-load and do not depend on the data transition. ``make handoff`` of release
-1.1 hands off all three files of each corner.
+load and do not depend on the data transition. ``make handoff`` hands off
+all three files of each corner.
 
 The models already hold the level's own derates, so the level above must not
 derate their arcs a second time. ``constraints/pme_mesh.sdc`` sets a derate of
@@ -672,7 +665,8 @@ level above must therefore give each clock pin the transition of the model.
   FF (``flow/grid_engine.mk``), the transition that the top's trunk gave the
   engines' ``clk`` pins at global route in run pme_mesh-clock-2, where the
   engine's pin drives only its entry gate. The top's trunk must give the
-  engines' pins these transitions in the routed top. Run pme_mesh-clock-1
+  engines' pins these transitions in the routed top: in release-4 they see
+  11.7 to 13.3 ps at SS and 7.6 to 8.7 ps at FF. Run pme_mesh-clock-1
   measured 19.5 ps at SS on the release-1.0 engine, whose pin had a larger
   load.
 * The top's models are written at 20, 13.5 and 10 ps at SS, TT and FF
@@ -687,44 +681,21 @@ With a model written at the transition that its pin sees, the top's own
 timing agreed with flat timing within 2.7 ps on paths into and out of each
 engine, in setup at SS and hold at FF (run edge-agreement-1, on release
 1.0's layouts). On release 1.1's layouts it agrees within 2.1 ps (run
-edge-agreement-2). That run came after the release build had begun, so
-release 1.1's Vt swap still kept 25 ps of setup on every path out of an
-engine (``VT_SWAP_CROSSING_MARGIN_PS``). Without it the swap would have
-taken 99 cells instead of 133; the margin goes once a whole run without it
-is signed off.
+edge-agreement-2), and on release 1.2's within 2.9 ps (``make
+edge-agreement`` on the build of run release-4). The Vt swap of both
+releases still keeps 25 ps of setup on every path out of an engine
+(``VT_SWAP_CROSSING_MARGIN_PS``); no layout without that margin has been
+signed off.
 
 Models of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0 is the released design, and run handoff-2 handed off its
-models, one Liberty a corner for each level. They were written at nominal
-delay, since ``write_timing_model`` sets the SDC's derates aside, and every
-arc starts from an ideal edge at the clock pin. The clock-to-output arcs are
-tabled against the output load only, and the setup, hold and clock-tree arcs
-are single values, so the transition at the clock pin changes nothing in
-timing with these models.
-
-The top's tree of release 1.0 reaches the engines' clock pins with 98.5 ps
-of transition at SS, and flat timing reads the paths out of an engine about
-19 ps later than the top's own timing does through the model (run
-flat-timing-6). The top therefore keeps 25 ps of setup on every path out of
-an engine in its own timing (worst such path +25.2 ps in run
-pme_mesh-signoff-2). Hold into an engine reads optimistic by about the same
-amount in the top's own timing, and only flat timing covers it (worst hold
-across the engines' edge +15.7 ps at FF, run flat-timing-6).
-
-The top's own model of release 1.0 has the same ideal edge at ``clk`` and
-``apb_clk``. Its signoff drove both clock pins, like every other input, with
-a ``BUFx4_ASAP7_75t_R`` whose own input switches in zero time
-(``set_driving_cell`` in ``constraints/pme_mesh.sdc``, left out in the
-session that writes the models), and no slower edge was timed. The SDC
-files of the hand-off keep that driver on every input. The chip should
-drive ``clk`` with an edge at the pin at least as sharp as that buffer
-gives. Where it can't, it must allow margin on setup at the receivers of
-the block's outputs and on hold at the block's inputs. We have not measured
-that margin at the top's ports. The engines' 19 ps for 98.5 ps of
-transition gives its order. ``apb_clk`` runs at 10 ns, where such a margin
-is small against the APB shares, but its hold needs the same care.
+Release 1.0's models (run handoff-2) were one Liberty a corner, written at
+nominal delay from an ideal edge at the clock pin, with single-valued setup,
+hold and clock-tree arcs. Flat timing read the paths out of an engine about
+19 ps later than the top's own timing did through them (run flat-timing-6).
+Releases 1.1 and 1.2 replace them with the late and early models above, and
+a chip that holds release 1.0's views should take release 1.2's.
 
 Macros
 ~~~~~~
@@ -758,45 +729,39 @@ netlists traces every chain with its length and inversion.
      - ``clk``, gated in the engine
      - ``u_engine0``
      - 1,696 or 1,697
-     - grid_engine-signoff-6
+     - release-4
    * - 4 to 7
      - ``clk``, gated in the engine
      - ``u_engine1``
      - 1,696 or 1,697
-     - grid_engine-signoff-6
+     - release-4
    * - 8 to 11
      - ``clk``, gated in the engine
      - ``u_engine2``
      - 1,696 or 1,697
-     - grid_engine-signoff-6
+     - release-4
    * - 12 to 15
      - ``clk``, gated in the engine
      - ``u_engine3``
      - 1,696 or 1,697
-     - grid_engine-signoff-6
+     - release-4
    * - 16 to 18
      - ``clk``
      - top
-     - 4,653, 4,654, 4,654
-     - pme_mesh-signoff-2
+     - 4,669, 4,670, 4,670
+     - release-4
    * - 19
      - ``apb_clk``
      - top
-     - 657
-     - pme_mesh-signoff-2
+     - 677
+     - release-4
 
 An engine's 6,785 flops are cut into four chains of equal count, so its
 chains differ by one flop at most. ``scan_in[4k]`` to ``scan_in[4k + 3]``
 and the matching ``scan_out`` are wired to the scan pins of ``u_engine<k>``
-with no top register between. The longest chain takes 46.5 us a load at
-10 ns. ``make scan-shift`` shifted a pattern through all 20 chains of the
-final netlists of run pme_mesh-signoff-2 with no failure (run flat-timing-6).
-
-In release 1.2 the top's own chains hold 4,669, 4,670 and 4,670 flops on
-``clk`` (chains 16 to 18) and 677 on ``apb_clk`` (chain 19), run release-4.
-The longest chain is 4,670 flops, so a load takes 46.7 us at 10 ns. ``make
-scan-shift`` shifted a pattern through all 20 chains of that run's final
-netlists with no failure.
+with no top register between. The longest chain is 4,670 flops, so a load
+takes 46.7 us at 10 ns. ``make scan-shift`` shifted a pattern through all
+20 chains of the final netlists of run release-4 with no failure.
 
 In shift (``SIGNOFF_MODE=shift``) ``scan_en`` is held high, every clock gate
 is open, and ``clk`` and ``apb_clk`` both run at 10 ns. Each chain shifts on
@@ -813,12 +778,11 @@ constrained.
 Limits of the hand-off
 ----------------------
 
-Both levels are signed off. The partition is signed off in run
-grid_engine-signoff-6 and the top, built on it, in run pme_mesh-signoff-2
-(SIGNOFF PASS, 29 checks passed), and flat timing across both passes (run
-flat-timing-6). ``signoff/pending`` is empty, so no check passed under an
-open item. The views that run handoff-2 collected are those of these two
-signoff runs.
+Both levels are signed off. Run release-4 signed off the partition and the
+top built on it (SIGNOFF PASS, 28 and 29 checks passed), and flat timing
+across both passes on the same netlists and parasitics.
+``signoff/pending`` is empty, so no check passed under an open item. The
+views that run handoff-4 collected are those of these two signoff runs.
 
 .. list-table::
    :header-rows: 1
@@ -828,17 +792,17 @@ signoff runs.
      - value
      - run
    * - worst setup slack, SS
-     - +7.9 ps
-     - grid_engine-signoff-6
-   * - worst hold slack, SS (FF: +5.1 ps)
-     - +0.3 ps
-     - grid_engine-signoff-6
+     - +13.5 ps
+     - release-4
+   * - worst hold slack, FF (SS: +17.1 ps)
+     - +9.9 ps
+     - release-4
    * - clock skew
-     - 58.7 ps
-     - grid_engine-signoff-6
+     - 31.8 ps
+     - release-4
    * - port skew
-     - 17.9 ps
-     - grid_engine-signoff-6
+     - 11.6 ps
+     - release-4
 
 .. list-table::
    :header-rows: 1
@@ -848,33 +812,33 @@ signoff runs.
      - value
      - run
    * - worst setup slack, SS
-     - +4.4 ps
-     - pme_mesh-signoff-2
-   * - worst hold slack, FF (SS: +15.7 ps)
-     - +5.3 ps
-     - pme_mesh-signoff-2
+     - +1.8 ps
+     - release-4
+   * - worst hold slack, FF (SS: +26.3 ps)
+     - +7.3 ps
+     - release-4
    * - clock skew
-     - 64.6 ps
-     - pme_mesh-signoff-2
+     - 63.2 ps
+     - release-4
    * - port skew, SS (limit 47.15 ps)
-     - 26.0 ps
-     - pme_mesh-signoff-2
+     - 31.6 ps
+     - release-4
    * - worst slew, SS (limit 320 ps)
-     - 318.9 ps
-     - pme_mesh-signoff-2
+     - 317.2 ps
+     - release-4
 
 The hand-off has these limits.
 
 * Register files and SRAMs have typical views only, so every slack through
   them is an estimate, and their power is assumed.
 * The top's LEF and Liberty are written only by ``make handoff`` (run
-  handoff-2 wrote them from the top of pme_mesh-signoff-2). No check
-  compares their arcs with the routed top.
-* The timing models of both levels in this hand-off assume an ideal edge at
-  the clock pins and ignore the transition there (see Models of release
-  1.0). The top was signed off with a ``BUFx4_ASAP7_75t_R`` driving ``clk``.
-  The chip must drive ``clk`` with an edge at least that sharp, or allow
-  margin on setup at the receivers of the block's outputs and on hold at the
-  block's inputs, because timing with the top's model will not show the
-  difference.
+  handoff-4 wrote them from the top of release-4). No check compares their
+  arcs with the routed top beyond the models' own self-check against the
+  session that writes them.
+* The timing models hold for the clock transition they are written at (see
+  The clock edge). The chip must give ``clk`` an edge of 20, 13.5 and 10 ps
+  at SS, TT and FF at the pin, or allow margin on setup at the receivers of
+  the block's outputs and on hold at the block's inputs.
+* The top's setup margin is small: +1.8 ps at SS, and the worst slew at SS
+  is 317.2 ps against the limit of 320 ps.
 * The bump model is the one above, not the chip's map.

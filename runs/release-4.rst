@@ -208,3 +208,34 @@ Not done: the script's own pass of the project checks (the checks ran by
 their make targets, one by one).
 
 The hand-off of both levels from this build is run handoff-4.
+
+Top: clock figures and edge agreement
+-------------------------------------
+
+After the hand-off, on the same build: ``scripts/clock_figures.tcl`` on the
+final top with the flow's extraction (late engine models,
+``FIGURE_ENGINE_DERATE`` 1.0, ``FIGURE_PATHS`` 100,000, one session a
+corner), and ``make edge-agreement`` on both signoff runs' netlists and
+SPEF:
+
+.. code-block:: none
+
+   SS: engine pins 263.4 to 273.4 ps, transition 11.7 to 13.3 ps, registers 534.5 to 578.7 ps
+   SS: top registers 516.6 to 584.6 ps (skew 68.1), with the engines 516.6 to 584.6 ps (core skew 68.1)
+   SS: worst uncommon clock path 372.8 ps, worst derate loss 34.1 ps
+   FF: engine pins 172.8 to 181.0 ps, transition 7.6 to 8.7 ps, registers 335.8 to 373.1 ps
+   FF: top registers 316.4 to 368.7 ps (skew 52.3), with the engines 316.4 to 373.1 ps (core skew 56.7)
+   FF: worst uncommon clock path 226.9 ps, worst derate loss 20.8 ps
+
+   setup at SS, engine output to top register: 80 crossings, top minus flat -0.6 to +2.9 ps
+   setup at SS, top register to engine input: 80 crossings, top minus flat +0.3 to +2.5 ps
+   hold at FF, engine output to top register: 81 crossings, top minus flat -0.1 to +0.4 ps
+   hold at FF, top register to engine input: 81 crossings, top minus flat -1.2 to +0.4 ps
+   EDGE AGREEMENT PASS (limit 5.0 ps)
+
+The engines' pins see the transitions their models were written at (13,
+10 and 8.5 ps) within 1.3 ps. The earliest top registers hang on the
+reduce gate's clone ``w4_3`` (516.6 ps at SS) and the latest on the grid
+gate's clone ``e2`` (500 registers over 59.4 ps, up to 584.6 ps). The
+uncommon clock path is release-3's within 2 ps, and every worst pair
+between local trees still diverges at ``clkspine_split``.
