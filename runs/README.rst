@@ -56,6 +56,7 @@ pme_mesh_progress-5    final (ECO)      +0.5      0             +0.7   0        
 port-faults-1          bench            -         -             -      -         -    -
 release-4 (grid)       whole signoff    +13.5     0             +9.9   0         0    9,146
 release-4 (top)        whole signoff    +1.8      0             +7.3   0         0    92,045
+port-faults-2          bench            -         -             -      -         -    -
 =====================  ===============  ========  ============  =====  ========  ===  ===========
 
 Each run has a record beside this file, except pme_mesh-place-2 and

@@ -570,7 +570,8 @@ module pme_mesh_tb;
       grid_in_brief_request = 1'b0;
     end else if (grid_in_queue.size() != 0 && random_below(100) >= grid_in_gap_percent
                  && !(grid_in_stop_at >= 0 && grid_in_transfer_count >= grid_in_stop_at)
-                 && offer_allowed(grid_in_offer, grid_in_ready)) begin
+                 && (offer_allowed(grid_in_offer, grid_in_ready)
+                     || (grid_in_offer == OFFER_FOLLOW && grid_in_stream_index == 0))) begin
       grid_in_valid <= 1'b1;
       grid_in_data <= grid_in_queue[0].data;
       grid_in_last <= grid_in_queue[0].last;
@@ -1794,10 +1795,10 @@ module pme_mesh_tb;
     write_config(0);
     for (int pattern = 0; pattern < 2; pattern++) begin
       atom_offer = (pattern == 0) ? OFFER_EVEN : OFFER_FOLLOW;
-      grid_in_offer = (pattern == 0) ? OFFER_EVEN : OFFER_ANY;
+      grid_in_offer = (pattern == 0) ? OFFER_EVEN : OFFER_FOLLOW;
       start_run(0);
       finish_run(0, (pattern == 0) ? "atom_in and grid_in offered on even cycles only"
-                                   : "atom_in_valid following atom_in_ready one cycle late");
+                                   : "atom_in_valid and grid_in_valid following ready one cycle late");
       steady_streams();
     end
     expect_progress(atom_count[0], atom_count[0], "after the rhythmic senders");
@@ -3024,9 +3025,11 @@ module pme_mesh_tb;
   endtask
 
   // A grid_in beat offered for one cycle in IDLE, SPREAD or UNLOAD is no
-  // beat: STALE_GRID stays clear and the run loads its potential. Last, a
+  // beat: STALE_GRID stays clear and the run loads its potential. Then a
   // slow stale stream offered in IDLE is still being discarded in SPREAD
-  // after the run command, and must set STALE_GRID there.
+  // after the run command, and must set STALE_GRID there. Last, a stale
+  // stream in IDLE from a sender whose valid follows ready must be taken
+  // and discarded.
   task automatic offer_outside_load(int scenario);
     logic [31:0] status;
     int atoms_start;
@@ -3061,7 +3064,7 @@ module pme_mesh_tb;
         repeat (100) @(posedge clk);
         expect_state(STATE_UNLOAD, what);
       end
-      default: begin
+      3: begin
         what = "slow stale potential in IDLE, discarded after the run command";
         grid_in_gap_percent = 90;
         push_potential(0, 400, 399);
@@ -3079,6 +3082,21 @@ module pme_mesh_tb;
           report_error($sformatf("%s: STATUS reads %s, expected SPREAD STALE_GRID", what, status_text(status)));
         end
         atom_stop_at = -1;
+      end
+      default: begin
+        // The sender offers a frame's first beat until it is taken, and
+        // after that drives valid from ready of the cycle before.
+        what = "stale potential in IDLE from a sender whose valid follows grid_in_ready";
+        grid_in_offer = OFFER_FOLLOW;
+        push_potential(0, 64, 63);
+        `WAIT_FOR(grid_in_queue.size() == 0, 2000, what)
+        grid_in_offer = OFFER_ANY;
+        repeat (40) @(posedge clk);
+        read_status(status);
+        if (status[2:0] != STATE_IDLE || !status[STATUS_STALE_GRID]) begin
+          report_error($sformatf("%s: STATUS reads %s, expected IDLE with STALE_GRID", what, status_text(status)));
+        end
+        start_run(1);
       end
     endcase
     finish_run((scenario == 3) ? 0 : 1, what);
@@ -3186,7 +3204,7 @@ module pme_mesh_tb;
     run_case_queued(0, "run after the stale atoms");
 
     // grid_in offers outside LOAD
-    for (int scenario = 0; scenario < 4; scenario++) begin
+    for (int scenario = 0; scenario < 5; scenario++) begin
       write_config((scenario == 3) ? 0 : 1);
       offer_outside_load(scenario);
     end
